@@ -1,0 +1,288 @@
+Wabash-CORR plan
+================
+
+Wabash-CORR is the correlator of a GNSS/INS deep-integration receiver. The RF front end delivers
+2-bit I and Q samples at 16.368 Msps on its own clock. Each 1 ms of samples (one block of 16,368
+samples) is stored in one side of a ping-pong sample buffer, and while the front end fills the other
+side, ``LANES`` correlator lanes run up to six passes over the stored block at 106 MHz, one channel
+per lane per pass. Once per block the projection unit turns the host's INS velocity into new carrier
+and code rates for every aided channel, and the accumulation unit strips the predicted navigation
+bit and adds each 1 ms correlation into 32-bit coherent accumulators that the host reads over quad
+SPI. What is seen at the pins and registers is specified in interface.rst.
+
+The chip is one flat level, ``wabash_corr``: a 48-pad ring around ``corr_core``, which holds six
+single-port SRAMs and the logic. At about 30,000 cells the whole chip places and routes in minutes,
+so no partition is hardened, and flat timing across a hierarchy has nothing to judge.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Function
+     - Plan estimate (cells)
+   * - ``corr_lane`` (x ``LANES``)
+     - carrier and code NCOs, C/A generator, six integrators, dump and context stages
+     - 2,000 each
+   * - ``projection_unit``
+     - velocity dot line of sight, rate words, reload sequencing
+     - 6,000
+   * - ``accumulation_unit``
+     - bit strip, coherent accumulators, history, bank swap, its own registers
+     - 1,500
+   * - ``sample_buffer``, ``fe_capture``
+     - sample capture and packing, ping-pong buffer, sample broadcast
+     - 900
+   * - ``spi_slave``, ``host_interface``
+     - quad SPI, crossings, host queues, registers, interrupt
+     - 2,500
+   * - ``block_sequencer``, ``context_port``, ``time_base``
+     - passes and boundaries, ``u_ctx`` arbitration and store mask, block time
+     - 800
+   * - ``reset_ctrl``, ``clock_mux``, ``clock_gate``, ``synchronizer``, ``sram_*``
+     - resets, test clock muxes, clock gates, synchronizers, SRAM wrappers
+     - 300
+
+The sum is about 28,000 cells at eight lanes. The first synthesis replaces these estimates, and
+``runs/`` keeps the counts.
+
+Size parameter
+--------------
+
+``LANES`` sets the number of lanes, each serving six channel slots, one per pass. The mission
+accepts 6 to 10 and we set it to the value whose synthesized cell count is nearest 30,000. Ten
+lanes are excluded by the reload bound: 60 aided channels need 2 x 60 + 3 cycles plus host slots,
+127 cycles against 120. Every memory is sized for 64 slots, so 6 to 9 lanes fit with no change of
+address map.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Pad
+     - Period
+     - Setup uncertainty (3%)
+     - Hold uncertainty
+   * - ``clk``
+     - north 7
+     - 9.433 ns (40 ns in shift)
+     - 0.283 ns (1.2 ns)
+     - 0.05 ns
+   * - ``fe_clk``
+     - west 4
+     - 61.09 ns
+     - 1.833 ns
+     - 0.05 ns
+   * - ``spi_sclk``
+     - east 3
+     - 40 ns
+     - 1.2 ns
+     - 0.05 ns
+
+Two modes are timed. In ``func`` both test pins are 0. In ``shift`` ``test_mode`` and ``scan_en``
+are 1, ``clk`` runs at 40 ns and the two clock muxes hand ``clk`` to the ``fe_clk`` and
+``spi_sclk`` domains, so every scan flop shifts on one clock. Timing is signed off at
+``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C`` with 5% OCV on cells and nets.
+
+Crossings
+~~~~~~~~~
+
+The three clocks are asynchronous, and crossings use two schemes only. A single-bit event crosses
+as a two-phase toggle through a two-flop synchronizer and the receiver answers with its own toggle.
+A data word is held stable in its source register and taken when the synchronized toggle arrives.
+
+.. list-table::
+   :header-rows: 1
+
+   * - From
+     - To
+     - What
+     - Scheme
+   * - ``fe_clk``
+     - ``clk``
+     - sample word and first-word flag
+     - toggle, held word; no acknowledge, because a word comes every 104 core cycles and is taken within 4
+   * - ``spi_sclk``
+     - ``clk``
+     - command and address, write words
+     - toggle with acknowledge, held word
+   * - ``clk``
+     - ``spi_sclk``
+     - read words with their request tag, core-in-reset level
+     - toggle with acknowledge, held word; level through a synchronizer
+   * - ``clk``
+     - ``fe_clk``
+     - front-end reset level
+     - synchronizer
+   * - ``clk``
+     - ``spi_sclk``
+     - reset release
+     - the ``clk`` domain releases the SPI reset only while ``spi_cs_n`` is high
+   * - pads
+     - ``clk``
+     - ``rst_n``, ``ins_mark``, ``spi_cs_n``
+     - synchronizers
+
+Every crossing and asynchronous input keeps a bound in the constraints: a maximum delay of the
+destination period, without clock latency, and no hold check.
+
+Resets
+~~~~~~
+
+``rst_n`` is asserted asynchronously and released through a synchronizer in each domain. The SPI
+domain is the exception: ``spi_sclk`` runs only during a transaction, so its reset is released from
+the ``clk`` domain while ``spi_cs_n`` is high, and the first command after ``rst_n`` is received
+whole. The host adds a core soft reset (64 cycles, the ``clk`` domain alone) and a front-end reset
+level. No partial reset touches crossing state: toggles, held words and their synchronizers are
+cleared by ``rst_n`` alone. In test mode every synchronizer is bypassed. The reset table with the
+minimum lengths is in interface.rst.
+
+Block schedule
+--------------
+
+A block is 16,368 samples, 106,000 core cycles at the nominal clocks. The lanes need one cycle a
+sample.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+   * - One reload of 48 channels, at worst delaying a pass boundary
+     - 103
+   * - Six pass boundaries, 40 context words each over the chain, with host slots
+     - 6 x 64 = 384
+   * - Six passes of 16,368 samples
+     - 98,208
+   * - Last store
+     - 32
+   * - Total
+     - about 98,730 of 106,000 (93%)
+
+Dumps drain during the next pass: 24 read-modify-writes on ``u_acc``, 8 history writes and up to 16
+prediction reads in 16,368 cycles. The reload of ``N`` aided slots reads ahead by the depth of the
+projection pipeline and then alternates writes and reads, so it takes 2N plus about 3 cycles and one
+cycle per host slot (at most one in 32): 103 cycles for 48 channels and 115 for 54.
+
+Host reads
+~~~~~~~~~~
+
+A 64-bit word moves in 16 SPI clocks, 640 ns or 68 core cycles at 25 MHz. A read request takes up
+to 3 cycles to cross, at most 32 cycles to win its memory (every owner gives a waiting host a slot
+within 32 cycles) and 4 cycles to read and hand back, 39 cycles or 368 ns. Its answer takes 3
+``spi_sclk`` edges to cross back and load, 120 ns. The 16 dummy clocks give 14 clocks (560 ns)
+from the address to the falling edge before the status byte, 72 ns of margin at 25 MHz, and more at
+slower SPI clocks. Reads fetch three words ahead, so later words of a burst are always ready.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Size (um)
+     - Slow read access
+     - Use
+   * - ``u_sb0``, ``u_sb1``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 784.48 x 336.46
+     - 7.3 ns
+     - sample buffer sides
+   * - ``u_ctx``
+     - RM_IHPSG13_1P_256x64_c2_bm_bist
+     - 784.48 x 118.78
+     - 5.2 ns
+     - channel context
+   * - ``u_acc``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 6.4 ns
+     - coherent accumulators, two banks
+   * - ``u_hist``
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 784.48 x 191.34
+     - 6.4 ns
+     - prompt history
+   * - ``u_pred``
+     - RM_IHPSG13_1P_1024x64_c2_bm_bist
+     - 784.48 x 336.46
+     - 7.3 ns
+     - bit predictions
+
+Each macro sits behind an ``sram_*`` wrapper that ties off the BIST port and sets ``A_DLY``. A
+1024x64 read at the slow corner leaves about 1 ns of the 9.433 ns period after 5% derate, 0.283 ns
+uncertainty and the register's setup, so every SRAM output goes straight into a register at the
+macro's pin edge with no logic in front, and the tree must not clock an SRAM later than its output
+registers. The inputs need 0.85 ns (address) to 1.05 ns (data and mask) of hold at the slow corner,
+so each SRAM is clocked early within the skew budget and hold repair adds delay cells on the rest.
+The kit's fast view of the SRAMs is characterized at -55 C and stands for the fast corner.
+
+Floorplan
+---------
+
+The cell area is estimated at 700,000 um2 with scan flops, and the macros take 1,185,000 um2. At the
+starting utilization of 53% the core is about 3.56 mm2, a square of about 1,890 um. The first
+synthesis fixes the real figure, and the floorplan script derives the core from the synthesized area.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Contents
+   * - North-west
+     - ``u_sb0`` at the north edge (R0, pins south) and ``u_sb1`` below it (MX, pins north), facing a
+       channel of about 100 um with the front-end write path, the shift register and the root of the
+       sample broadcast
+   * - South-west
+     - ``u_ctx`` at the south edge (MX, pins north), the projection unit and the start of the context
+       chain above it
+   * - North-east
+     - ``u_pred`` at the north edge (R0)
+   * - South-east
+     - ``u_hist`` at the south edge (MX) and ``u_acc`` above it (R0), facing a channel of about
+       130 um with the accumulation unit and room for the late change
+   * - Middle band
+     - lanes 0 to ``LANES`` - 1 from west to east; context loads travel east from ``u_ctx`` and stores
+       return west on the same chain, and dumps travel east to the accumulation unit
+   * - East middle
+     - ``spi_slave`` and ``host_interface``, next to the SPI pads
+   * - West edge
+     - ``fe_capture``, next to the front-end pads
+   * - Centre column
+     - clock entry from the north pad, ``time_base``, scan control at the south
+
+The pin channels are sized from their registers. A scan flop is 16.8 um wide, so 64 output
+registers fill more than one row along a 784 um edge. The north-west channel holds about 280
+registers and the south-east one 128 output registers, the accumulation unit and the reserve for the
+late change, which gives about 100 um and 130 um. Macros keep a 20 um halo and standard cells stay
+off them. Signals use Metal1 to TopMetal1, and only Metal5 and TopMetal1 cross the SRAMs.
+
+Clock tree and power
+--------------------
+
+The ``clk`` tree starts at the north pad, runs down the centre column as a buffered trunk and fans
+out to the four quadrants and the lane band. It must reach every flop and SRAM clock pin within
+3.5 ns of the pad at the slow corner, with at most 0.6 ns of skew, SRAMs included, because the
+insertion delay adds directly to the time-mark and 1PPS error. Each lane has one clock gate.
+
+The grid runs on TopMetal1 (vertical) and TopMetal2 (horizontal) from a core ring fed by the six
+core supply pairs, with Metal1 rails in the rows. Over each SRAM, Metal5 straps cross its Metal4
+supply pins and join TopMetal1. The static drop limit is 3% of the supply on each rail, and the
+straps must carry their current within the technology's DC current-density limits.
+
+Scan
+----
+
+Four chains of mux-D scan flops run from ``scan_in[3:0]`` to ``scan_out[3:0]``, stitched by
+placement after the first global placement and balanced in length. The kit has no falling-edge
+flop, so the SPI output flops are rising-edge flops on an inverted clock. They go first in their
+chain, at the ``scan_in`` end: after a capture, a falling-edge flop that followed a rising-edge one
+would take that flop's new value half a cycle later and lose its own captured bit. No chain ends on
+a synchronizer's first stage, and the SRAMs are outside the chains.
