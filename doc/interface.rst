@@ -181,7 +181,7 @@ from the end of its own reset, and every 16,368 samples (1,023 words) form a blo
 of each block is flagged in the hand-over to the core.
 
 The core writes the words of a block to addresses 0 to 1,022 of the filling side of the sample
-buffer (side 0 is ``u_sb0``, side 1 ``u_sb1``). When word 1,022 is written the block is complete.
+buffer (side 0 is ``u_sb0``, side 1 ``u_sb1``). The block is complete in the cycle that the write of word 1,022 is issued.
 If the correlator is not busy with the other side, the sides swap and the passes start on the
 completed block. If it is still busy, the completed block is dropped, the overrun flag is set and
 the same side fills again with the next block. After either reset the core waits for a flagged
@@ -258,7 +258,9 @@ lags it by half a chip and the late by one chip.
 
 A code epoch is a step in which the chip count wraps to 0. At each epoch the ms count (0 to 19)
 increments, and when it passes 19 it returns to 0 and the bit epoch index (0 to 1,023) increments
-modulo 1,024.
+modulo 1,024. G1 and G2 are never reloaded: they return to all ones by themselves after 1,023
+steps. A host-written chip count of 1,023 also wraps to 0 with an epoch, and a host-written ms count
+above 19 returns to 0 at the next epoch.
 
 Integration
 ~~~~~~~~~~~
@@ -268,7 +270,7 @@ early pair, and likewise with the prompt ``p`` and late ``l`` replica values. Al
 the start of a pass. If the state update after sample ``n`` contains the first code epoch of the
 pass, then after sample ``n`` has been added the six sums become part A and the integrators restart
 at 0. At the end of the pass the integrators are part B. If the pass has no epoch, part A is all
-zeros. A second epoch in the same pass only advances the ms count again. Sums cannot overflow,
+zeros. A second epoch in the same pass only advances the ms count again, and the epoch count stops at 2. Sums cannot overflow,
 because one block gives at most 16,368 x 9.
 
 The dump of a channel carries part A and part B, the epoch count of the pass (0, 1 or 2), the bit
@@ -372,8 +374,9 @@ ascending order, reads word 3 and writes word 0 with
 
 All products are exact signed products, and ``>>>`` is an arithmetic shift that rounds towards minus
 infinity. ``vx``, ``vy``, ``vz`` are signed 24-bit values in 2^-8 m/s, ``drift`` is a signed 32-bit
-value in 2^-8 m/s, and the scales are signed 24-bit values. The new rates take effect at each
-channel's next pass start. The reload takes the ``u_ctx`` port ahead of the lanes, and it ends
+value in 2^-8 m/s, and the scales are signed 24-bit values. ``CHAN_AIDING`` is taken at the
+start of the reload too, while ``RATE_BASE`` and ``RATE_SCALE`` are read as the reload runs, so the
+host writes them before the commit. The new rates take effect at each channel's next pass start. The reload takes the ``u_ctx`` port ahead of the lanes, and it ends
 within 120 cycles of the commit for up to 54 aided slots. ``TIMING_MAX`` keeps the longest reload,
 from the cycle the commit reaches the core to the cycle the last rate word is written.
 
@@ -411,7 +414,8 @@ A block is accumulated once all its dumps have been added. After ``INTERVAL`` bl
 acts as 1) the banks swap: the working valid flags are copied to ``ACC_VALID``, the working flags
 clear, the other bank becomes live, ``INTERVAL_DONE`` is set and the interval count increments. The
 host then has one interval to read the finished bank, ``{~live, slot, tap}``. Blocks count towards
-the interval only while ``RUN`` is 1, and a block with no enabled slot counts too.
+the interval only while ``RUN`` is 1, and a block with no enabled slot counts too. With ``RUN`` at 0
+the lanes still run and the dumps are still added, but the banks do not swap.
 
 Time base
 ~~~~~~~~~
@@ -466,7 +470,10 @@ and the answer takes 3 ``spi_sclk`` edges to cross back and load, 120 ns at 25 M
 the 14 clocks (560 ns) from clock 8 to the falling edge before clock 23. Burst reads fetch up to
 three words ahead, and a word takes 16 clocks (68 core cycles), so later words are always ready.
 Writes are posted through a four-word queue, and the next transaction may start as soon as
-``spi_cs_n`` has been high for one ``spi_sclk`` period.
+``spi_cs_n`` has been high for one ``spi_sclk`` period. The status byte is decided when the address
+is complete. If a word of a burst read is not ready in time, it and the rest of the transaction read
+as 0. Read-ahead may fetch up to four words past the end of a burst, and no register or memory has a
+read side effect.
 
 Registers
 ~~~~~~~~~
@@ -659,7 +666,8 @@ The SPI domain leaves the chip reset from the ``clk`` domain and only while ``sp
 its reset ends before the first ``spi_sclk`` edge of the first transaction. A core reset clears
 ``RESET.FE_RESET`` too, so the front end restarts at the same time. During a core reset the SPI port
 answers reads with status 0x5A and drops writes, the front-end words are not taken, and the
-interrupt is low. A request that is in flight when a core reset ends is acknowledged and dropped.
+interrupt is low. A request that is in flight when a core reset ends is acknowledged and dropped. A core reset
+during a pass loses that pass's dumps and leaves its slots' context words as they were loaded.
 After a core reset the first complete block fills side 0. After a front-end reset alone the
 filling side starts again at address 0 with the next first word. In scan mode the synchronizers are bypassed and
 ``rst_n`` resets every flop directly.
