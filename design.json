@@ -35,7 +35,17 @@
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=review",
+      "+test=context",
+      "+test=accum",
+      "+test=resets",
+      "+test=reset_min +seed=1",
+      "+test=reset_min +seed=2",
+      "+test=reset_sweep",
+      "+test=time"
+    ]
   },
   "spec": "doc/interface.rst",
   "model": "model/wabash_model.py",

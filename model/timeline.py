@@ -1,0 +1,667 @@
+"""Host scripts for the testbench, and the timed chip events that give their expected values."""
+
+import heapq
+import math
+import random
+
+import wabash_model as m
+
+CLK_NS = 9.433
+FE_NS = 61.09
+SPI_NS = 40.0
+PASS_NS = m.SAMPLES_PER_BLOCK * CLK_NS
+BLOCK_NS = m.SAMPLES_PER_BLOCK * FE_NS
+
+# latencies, generous against the specification's bounds
+BLOCK_DONE_LATENCY = 700.0
+BOUNDARY_SLACK = 2500.0
+REGISTER_LATENCY = 300.0
+MEMORY_LATENCY = 500.0
+DRAIN_TAIL = 3000.0
+RESET_CYCLES = 64
+EPOCH_SKEW = 600.0
+
+OP_END = 0x00
+OP_WRITE = 0x01
+OP_READ = 0x02
+OP_BURST_WRITE = 0x03
+OP_BURST_READ = 0x04
+OP_WAIT_EDGE = 0x05
+OP_WAIT_NS = 0x06
+OP_CHIP_RESET = 0x07
+OP_ALIGN = 0x08
+OP_LABEL = 0x09
+OP_TIMING = 0x0A
+OP_WRITE_CS = 0x0B
+OP_EXPECT_IRQ = 0x0C
+OP_READ_IN_RESET = 0x0E
+OP_ABORT_WRITE = 0x0F
+OP_ABORT_READ = 0x10
+OP_FE_MARK = 0x11
+OP_RESET_IN_WRITE = 0x12
+
+SCRIPT_MAGIC = 0x5741425353430001
+
+FULL = m.MASK64
+
+
+class ScenarioError(Exception):
+    pass
+
+
+class Event:
+    __slots__ = ("lo", "hi", "key", "source", "reads", "writes", "apply", "seq", "name", "dead")
+
+    def __init__(self, lo, hi, source, reads=(), writes=(), apply=None, name="", key=None):
+        self.lo = lo
+        self.hi = hi
+        self.key = lo if key is None else key
+        self.source = source
+        self.reads = tuple(reads)
+        self.writes = tuple(writes)
+        self.apply = apply
+        self.name = name
+        self.seq = 0
+        self.dead = False
+
+    def __lt__(self, other):
+        return (self.key, self.seq) < (other.key, other.seq)
+
+    def __repr__(self):
+        return f"{self.name}[{self.source} {self.lo:.0f}..{self.hi:.0f}]"
+
+
+def address_resource(address):
+    region = (address >> 20) & 0xF
+    word = address & 0xFFFFF
+    if region == m.REGION_CTX:
+        return ("ctx", word & 0xFF)
+    if region == m.REGION_ACC:
+        return ("acc", word & 0x1FF)
+    if region == m.REGION_HIST:
+        return ("hist", word & 0x1FF)
+    if region == m.REGION_PRED:
+        return ("pred", word & 0x3FF)
+    if region == m.REGION_REGS:
+        register = word & 0xFF
+        if register in (m.REG_ACC_VALID, m.REG_ACC_STATUS, m.REG_IRQ_STATUS):
+            return ("accstate",)
+        return ("reg", register)
+    return ("other", region)
+
+
+class Command:
+    def __init__(self, op, a=0, b=0, c=0, payload=None, extra=0):
+        self.op = op
+        self.a = a
+        self.b = b
+        self.c = c
+        self.payload = payload if payload is not None else []
+        self.extra = extra
+        self.expect = None
+
+    def words(self):
+        return [(self.extra << 8) | self.op, self.a & FULL, self.b & FULL, self.c & FULL] + \
+            [word & FULL for word in self.payload]
+
+
+class Epoch:
+    """Front-end block numbering from one restart of the front end."""
+
+    def __init__(self, origin, stream_first=None):
+        self.origin = origin
+        self.stream_first = stream_first
+        self.end = math.inf
+
+    def edge_time(self, block, sample):
+        return self.origin + (block * m.SAMPLES_PER_BLOCK + sample) * FE_NS
+
+
+class Scenario:
+    def __init__(self, name, seed):
+        self.name = name
+        self.rng = random.Random(seed)
+        self.commands = []
+        self.t = 0.0
+        self.cs_free = 0.0
+        self.host_events = []
+        self.resets = []
+        self.epochs = []
+        self.stream = []
+        self.chip = m.Chip()
+        self.chip.ctx = [None] * 256
+        self.chip.acc = [None] * 512
+        self.chip.hist = [None] * 512
+        self.chip.pred = [None] * 1024
+        self.end_time = None
+        self.aiding_history = [(-math.inf, 0)]
+        self.mark = 0.0
+
+    def aiding_at(self, time):
+        value = 0
+        for when, aiding in self.aiding_history:
+            if when <= time:
+                value = aiding
+        return value
+
+    # bench time
+
+    def _transaction(self, clocks):
+        start = max(self.t, self.cs_free)
+
+        def rising(k):
+            return start + 20.0 + SPI_NS * (k - 1)
+
+        end = start + SPI_NS * clocks + 5.0
+        self.cs_free = end + SPI_NS
+        self.t = end
+        return start, rising
+
+    def _host_event(self, lo, hi, reads=(), writes=(), apply=None, name=""):
+        event = Event(lo, hi, "host", reads, writes, apply, name)
+        self.host_events.append(event)
+        return event
+
+    def epoch(self):
+        return self.epochs[-1]
+
+    # commands
+
+    def label(self, text):
+        raw = text.encode("ascii")[:24].ljust(24, b" ")
+        parts = [int.from_bytes(raw[i:i + 8], "big") for i in (0, 8, 16)]
+        self.commands.append(Command(OP_LABEL, *parts))
+
+    def wait_edge(self, block, sample):
+        target = self.epoch().edge_time(block, sample)
+        if target < self.t - 1.0:
+            raise ScenarioError(f"{self.name}: wait for block {block} sample {sample} is "
+                                f"{(self.t - target) / FE_NS:.0f} samples late")
+        self.t = target
+        self.commands.append(Command(OP_WAIT_EDGE, block, sample))
+
+    def wait_ns(self, ns):
+        self.t += ns
+        self.commands.append(Command(OP_WAIT_NS, int(ns)))
+
+    def chip_reset(self, low_ns=200):
+        """rst_n low, release, and 200 ns to the first transaction."""
+        self.commands.append(Command(OP_CHIP_RESET, low_ns))
+        time = self.t
+        if self.epochs:
+            self.epochs[-1].end = time
+        self.resets.append(("chip", time, time + low_ns))
+        self.aiding_history.append((time, 0))
+        self.t += low_ns + 200.0
+        self.cs_free = self.t
+        self.mark = time + low_ns
+        self.epochs.append(Epoch(time + low_ns + FE_NS))
+
+    def align(self, stream_block, side=2):
+        """Find the front end's block origin and map chip block 1 of the epoch to a stream block."""
+        epoch = self.epoch()
+        epoch.stream_first = stream_block
+        self.commands.append(Command(OP_ALIGN, side, stream_block))
+        self.t = max(self.t, self.mark + 160 * FE_NS)
+        self.cs_free = self.t
+
+    def write(self, address, data, cs_delay=None):
+        if cs_delay is None:
+            self.commands.append(Command(OP_WRITE, address, data))
+        else:
+            self.commands.append(Command(OP_WRITE_CS, address, data, cs_delay))
+        _, rising = self._transaction(24)
+        self._write_event(address, data, rising(24))
+
+    def burst_write(self, address, datas):
+        self.commands.append(Command(OP_BURST_WRITE, address, len(datas), payload=list(datas)))
+        _, rising = self._transaction(8 + 16 * len(datas))
+        for index, data in enumerate(datas):
+            self._write_event((address + index) & 0xFFFFFF, data, rising(8 + 16 * (index + 1)))
+
+    def abort_write(self, address, data0, data1, clocks):
+        """Two-word write whose second word is cut after `clocks` of its 16 clocks."""
+        self.commands.append(Command(OP_ABORT_WRITE, address, data0, clocks, payload=[data1]))
+        _, rising = self._transaction(24 + clocks)
+        self._write_event(address, data0, rising(24))
+
+    def abort_read(self, address, clocks, mask=FULL):
+        command = Command(OP_ABORT_READ, address, 0, clocks, payload=[mask])
+        self.commands.append(command)
+        _, rising = self._transaction(40 + clocks)
+        self._read_event(address, rising(8), rising(24), command, 0, mask)
+
+    def reset_in_write(self, address, datas, reset_clock, low_ns=100):
+        """A burst write cut by rst_n after `reset_clock` - 1 clocks; the first transaction follows 200 ns on."""
+        command = Command(OP_RESET_IN_WRITE, address, len(datas) | (low_ns << 32), reset_clock,
+                          payload=list(datas))
+        self.commands.append(command)
+        start = max(self.t, self.cs_free)
+
+        def rising(k):
+            return start + 20.0 + SPI_NS * (k - 1)
+
+        for index, data in enumerate(datas):
+            clock = 8 + 16 * (index + 1)
+            if clock < reset_clock:
+                self._write_event((address + index) & 0xFFFFFF, data, rising(clock))
+        time = rising(reset_clock - 1) + 30.0
+        self.epochs[-1].end = time
+        self.resets.append(("chip", time, time + low_ns))
+        self.aiding_history.append((time, 0))
+        self.t = time + low_ns + 200.0
+        self.cs_free = self.t
+        self.mark = time + low_ns
+        self.epochs.append(Epoch(time + low_ns + FE_NS))
+
+    def _write_event(self, address, data, edge):
+        resource = address_resource(address)
+        region = (address >> 20) & 0xF
+        register = address & 0xFF
+        latency = REGISTER_LATENCY if region == m.REGION_REGS else MEMORY_LATENCY
+        if resource[0] == "other":
+            return
+        if region == m.REGION_REGS and register == m.REG_COMMIT:
+            self._commit_event(edge)
+            return
+        if region == m.REGION_REGS and register == m.REG_RESET:
+            if data & 1:
+                self._core_reset_event(edge)
+            if data & 2:
+                raise ScenarioError("front-end reset in a model scenario goes through fe_reset()")
+            return
+        if region == m.REGION_REGS and register == m.REG_IRQ_STATUS:
+            resource = ("accstate",)
+        if region == m.REGION_REGS and register == m.REG_CHAN_AIDING:
+            self.aiding_history.append((edge, data))
+
+        def apply(chip, address=address, data=data):
+            chip.host_write(address, data)
+
+        self._host_event(edge, edge + latency, writes=[resource], apply=apply,
+                         name=f"host write {address:06x}")
+
+    def read_expect(self, address, value, mask=FULL):
+        """A read whose value the scenario gives, for state the model does not keep."""
+        command = Command(OP_READ, address, value & mask, mask)
+        self.commands.append(command)
+        self._transaction(40)
+
+    def read(self, address, mask=FULL):
+        command = Command(OP_READ, address, 0, mask)
+        self.commands.append(command)
+        _, rising = self._transaction(40)
+        self._read_event(address, rising(8), rising(24), command, 0, mask)
+
+    def burst_read(self, address, count, mask=FULL):
+        command = Command(OP_BURST_READ, address, count, mask, payload=[0] * count)
+        self.commands.append(command)
+        _, rising = self._transaction(24 + 16 * count)
+        for index in range(count):
+            lo = rising(8) if index < 4 else rising(24 + 16 * (index - 4))
+            self._read_event((address + index) & 0xFFFFFF, lo, rising(24 + 16 * index),
+                             command, index, mask)
+
+    def _read_event(self, address, lo, hi, command, index, mask):
+        resource = address_resource(address)
+
+        def apply(chip, address=address, command=command, index=index, mask=mask):
+            value = chip.host_read(address)
+            if value is None:
+                raise ScenarioError(f"{self.name}: read of {address:06x} has no known value")
+            if command.op in (OP_READ, OP_ABORT_READ):
+                command.b = value & mask
+            else:
+                command.payload[index] = value & mask
+
+        self._host_event(lo, hi + 100.0, reads=[resource], apply=apply, name=f"host read {address:06x}")
+
+    def expect_irq(self, level):
+        """irq after 500 ns, time for a write just before to cross"""
+        self.commands.append(Command(OP_EXPECT_IRQ, level))
+        self.t += 500.0
+
+    def timing(self, flags, pass_cycles=0, reload_bound=0):
+        self.commands.append(Command(OP_TIMING, flags, pass_cycles, reload_bound))
+        self._transaction(40)
+        self._transaction(24)
+        self._transaction(40)
+
+    def read_in_reset(self, address):
+        """A read whose command arrives while the core is in reset: status 0x5A, data 0."""
+        self.commands.append(Command(OP_READ_IN_RESET, address))
+        self.t = max(self.t, self.cs_free) + 160.0
+        self._transaction(40)
+
+    def fe_reset(self):
+        """FE_RESET set and cleared by two single-word writes; the front end restarts its blocks."""
+        self.commands.append(Command(OP_WRITE, m.region_address(0, m.REG_RESET), 2))
+        _, rising = self._transaction(24)
+        set_edge = rising(24)
+        self.commands.append(Command(OP_WRITE, m.region_address(0, m.REG_RESET), 0))
+        _, rising = self._transaction(24)
+        clear_edge = rising(24)
+        self.commands.append(Command(OP_FE_MARK))
+        self.mark = self.t
+        self.epoch().end = set_edge
+        self.resets.append(("fe", set_edge, clear_edge + REGISTER_LATENCY))
+        self.epochs.append(Epoch(clear_edge + REGISTER_LATENCY + 2 * FE_NS))
+
+    def end(self):
+        self.commands.append(Command(OP_END))
+        self.end_time = self.t
+
+    # core events
+
+    def _commit_event(self, edge):
+        self.host_events.append(Event(edge, edge + REGISTER_LATENCY, "commit", name="commit"))
+
+    def _core_reset_event(self, edge):
+        self.resets.append(("core", edge, edge + REGISTER_LATENCY + (RESET_CYCLES + 40) * CLK_NS))
+        self.aiding_history.append((edge, 0))
+
+    # stream
+
+    def add_stream_blocks(self, blocks):
+        self.stream.extend(blocks)
+
+    def files(self):
+        script = [SCRIPT_MAGIC]
+        for command in self.commands:
+            script.extend(command.words())
+        stream_words = [len(self.stream)]
+        for block in self.stream:
+            stream_words.extend(m.pack_samples(block))
+        return script, stream_words
+
+
+class Simulator:
+    """Applies the scenario's events to the model in time order.
+
+    Each event has a window of possible times. Two events from different sources that touch one
+    resource in overlapping windows make the outcome depend on an order that the specification
+    leaves free, so the scenario is refused and a command has to move.
+    """
+
+    def __init__(self, scenario):
+        self.scenario = scenario
+        self.chip = scenario.chip
+        self.queue = []
+        self.by_resource = {}
+        self.sequence = 0
+        self.pending_dumps = []
+        self.reload_free = -math.inf
+        self.reload_free_lo = -math.inf
+        self.last_commit = -math.inf
+        self.last_reload_cycles = 0
+
+    def fail(self, text):
+        raise ScenarioError(f"{self.scenario.name}: {text}")
+
+    def add(self, event, check=True):
+        self.sequence += 1
+        event.seq = self.sequence
+        if check:
+            self.check(event)
+        for resource in set(event.reads + event.writes):
+            self.by_resource.setdefault(resource, []).append(event)
+        heapq.heappush(self.queue, event)
+        return event
+
+    def check(self, event):
+        for resource in set(event.reads + event.writes):
+            for other in self.by_resource.get(resource, ()):
+                if other.source == event.source or other.dead:
+                    continue
+                if other.lo >= event.hi or event.lo >= other.hi:
+                    continue
+                if resource in event.writes or resource in other.writes:
+                    self.fail(f"order-dependent: {event} and {other} on {resource}")
+
+    def reset_overlaps(self, lo, hi):
+        for kind, start, stop in self.scenario.resets:
+            if kind in ("core", "chip") and lo < stop and start < hi:
+                return (kind, start, stop)
+        return None
+
+    def run(self):
+        scenario = self.scenario
+        for event in scenario.host_events:
+            if event.source == "commit":
+                self.add_commit(event)
+            else:
+                self.add(event)
+        for kind, start, stop in scenario.resets:
+            if kind == "fe":
+                continue
+            self.add(Event(start, stop, "reset", apply=self.reset_action(kind, start, stop),
+                           name=f"{kind} reset", key=start), check=False)
+        self.schedule_blocks()
+        while self.queue:
+            event = heapq.heappop(self.queue)
+            if event.dead:
+                continue
+            if scenario.end_time is not None and event.key > scenario.end_time:
+                break
+            if event.apply is not None:
+                event.apply(self.chip)
+
+    # block schedule
+
+    def schedule_blocks(self):
+        scenario = self.scenario
+        end = scenario.end_time
+        for epoch in scenario.epochs:
+            block = 0
+            while True:
+                start = epoch.edge_time(block, 0)
+                last = epoch.edge_time(block, m.SAMPLES_PER_BLOCK - 1)
+                if last > epoch.end or last > end:
+                    break
+                if not self.block_lost(start, last):
+                    samples = None
+                    if epoch.stream_first is not None and block >= 1:
+                        index = epoch.stream_first + block - 1
+                        if index < len(scenario.stream):
+                            samples = scenario.stream[index]
+                    lo = last - EPOCH_SKEW
+                    hi = last + BLOCK_DONE_LATENCY + EPOCH_SKEW
+                    event = Event(lo, hi, "seq", name=f"block {block} done",
+                                  apply=self.block_done_action(lo, hi, samples, block))
+                    event.reads = (("block",),)
+                    self.add(event, check=False)
+                block += 1
+
+    def block_lost(self, start, last):
+        """A block whose first word came before a core reset ended is never processed."""
+        for kind, reset_start, reset_stop in self.scenario.resets:
+            if kind == "core" and start < reset_stop + 2 * FE_NS * 16 and last > reset_start:
+                return True
+        return False
+
+    def block_done_action(self, lo, hi, samples, block):
+        def apply(chip):
+            self.pass_decision(0, lo, hi + 1500.0, samples, block, first=True)
+        return apply
+
+    def pass_decision(self, first_pass, lo, hi, samples, block, first=False):
+        """Finds the next pass with an enabled slot, as the sequencer does at each pass start."""
+        enable_resource = ("reg", m.REG_CHAN_ENABLE)
+
+        def apply(chip):
+            enable = chip.chan_enable
+            for pass_index in range(first_pass, m.PASSES):
+                slots = [slot for slot in m.pass_slots(pass_index) if (enable >> slot) & 1]
+                if slots:
+                    if samples is None:
+                        self.fail(f"block {block} of bench filler would be processed "
+                                  f"(slots {slots}) at {lo:.0f} ns")
+                    self.start_pass(pass_index, slots, lo, hi, samples, block)
+                    return
+            self.finish_block(lo, hi)
+
+        self.add(Event(lo, hi, "seq", reads=[enable_resource], apply=apply,
+                       name=f"pass decision {first_pass}"), check=True)
+
+    def start_pass(self, pass_index, slots, lo, hi, samples, block):
+        loaded = {}
+        store_lo = lo + PASS_NS
+        store_hi = hi + PASS_NS + BOUNDARY_SLACK
+        self.release_dumps(lo, store_hi)
+        hit = self.reset_overlaps(lo, store_hi)
+        for slot in slots:
+            resources = [("ctx", (word << 6) | slot) for word in range(3)]
+
+            def load(chip, slot=slot):
+                words = chip.load(slot)
+                if any(word is None for word in words):
+                    self.fail(f"slot {slot} runs in block {block} with an unknown context word")
+                loaded[slot] = words
+
+            self.add(Event(lo, hi, "lane", reads=resources, writes=resources[1:], apply=load,
+                           name=f"load slot {slot}"))
+        if hit is not None:
+            if hit[1] > hi and hit[1] < store_lo:
+                return
+            self.fail(f"pass {pass_index} of block {block} meets a {hit[0]} reset at a boundary")
+        for slot in slots:
+            resources = [("ctx", (word << 6) | slot) for word in (1, 2)]
+
+            def store(chip, slot=slot):
+                word0, word1, word2 = loaded[slot]
+                new1, new2, dump = m.run_pass(slot, word0, word1, word2, samples)
+                chip.store(slot, new1, new2)
+                self.pending_dumps.append((dump, store_lo))
+
+            self.add(Event(store_lo, store_hi, "lane", writes=resources, apply=store,
+                           name=f"store slot {slot}", key=store_lo))
+        self.add(Event(store_lo, store_hi, "seq", name="pass end", key=store_lo + 0.5,
+                       apply=lambda chip: self.pass_decision(pass_index + 1, store_lo, store_hi,
+                                                             samples, block)), check=False)
+
+    def release_dumps(self, next_lo, next_hi):
+        """Dumps of the finished pass drain during the next one."""
+        dumps = self.pending_dumps
+        self.pending_dumps = []
+        for dump, lo in dumps:
+            self.add_accumulate(dump, lo, next_hi)
+
+    def add_accumulate(self, dump, lo, hi):
+        slot = dump.slot
+        resources = [("acc", (bank << 8) | (slot << 2) | tap) for bank in (0, 1) for tap in range(3)]
+        resources += [("hist", (index << 6) | slot) for index in range(8)]
+        reads = [("pred", dump.epoch_a), ("pred", dump.epoch_b), ("reg", m.REG_ACC_CONFIG)]
+        hit = self.reset_overlaps(lo, hi)
+
+        def apply(chip, dump=dump):
+            if chip.pred[dump.epoch_a] is None or chip.pred[dump.epoch_b] is None:
+                self.fail(f"slot {dump.slot} dump uses unknown prediction words "
+                          f"{dump.epoch_a}, {dump.epoch_b}")
+            index = ((dump.ms_start // 4) << 6) | dump.slot
+            if dump.ms_start > 19:
+                # the specification gives no history slot for an ms count written out of range
+                chip.hist[index] = 0
+                chip.accumulate(dump)
+                chip.hist[index] = None
+                return
+            if chip.hist[index] is None:
+                self.fail(f"slot {dump.slot} history word {dump.ms_start // 4} is not preset")
+            chip.accumulate(dump)
+
+        if hit is not None:
+            def unknown(chip, dump=dump):
+                for bank in (0, 1):
+                    for tap in range(3):
+                        chip.acc[(bank << 8) | (dump.slot << 2) | tap] = None
+                chip.hist[((dump.ms_start // 4) << 6) | dump.slot] = None
+            self.add(Event(lo, hi, "accum", writes=resources, apply=unknown,
+                           name=f"dump slot {slot} cut by reset"))
+            return
+        self.add(Event(lo, hi, "accum", reads=reads, writes=resources, apply=apply,
+                       name=f"dump slot {slot}"))
+
+    def finish_block(self, lo, hi):
+        dumps = self.pending_dumps
+        self.pending_dumps = []
+        last_hi = hi
+        for dump, store_lo in dumps:
+            self.add_accumulate(dump, store_lo, hi + DRAIN_TAIL)
+            last_hi = hi + DRAIN_TAIL
+        swap_lo = lo
+        swap_hi = last_hi + 1000.0
+        if self.reset_overlaps(swap_lo, swap_hi):
+            return
+        reads = [("reg", m.REG_CONTROL), ("reg", m.REG_ACC_CONFIG)]
+        self.add(Event(swap_lo, swap_hi, "accum", reads=reads, writes=[("accstate",)],
+                       apply=lambda chip: chip.block_accumulated(), name="block accumulated",
+                       key=swap_hi))
+
+    # reloads and resets
+
+    def add_commit(self, commit):
+        """Commits cross the same path, so the gap between two of them is the SPI gap."""
+        gap = commit.lo - self.last_commit
+        overrun = gap + 40.0 < self.last_reload_cycles * CLK_NS
+        if not overrun and gap < (self.last_reload_cycles + 60) * CLK_NS + REGISTER_LATENCY:
+            self.fail(f"commit at {commit.lo:.0f} ns may or may not meet the reload before it")
+        lo = max(commit.lo, self.reload_free_lo)
+        hi = max(commit.hi, self.reload_free)
+        if overrun:
+            self.add(Event(commit.lo, commit.hi, "reload", writes=[("accstate",)],
+                           apply=lambda chip: setattr(chip, "irq_status", chip.irq_status | 8),
+                           name="commit overrun"))
+        registers = [("reg", register) for register in
+                     (m.REG_VEL_XY, m.REG_VEL_Z_DRIFT, m.REG_RATE_BASE, m.REG_RATE_SCALE,
+                      m.REG_CHAN_AIDING)]
+        state = {}
+        aided = [slot for slot in range(64) if (self.scenario_aiding_hint(commit) >> slot) & 1]
+
+        def start(chip):
+            state["aided"] = [slot for slot in range(64) if (chip.chan_aiding >> slot) & 1]
+            if state["aided"] != aided:
+                self.fail(f"CHAN_AIDING at the commit at {commit.lo:.0f} ns differs from the hint")
+            state["velocity"] = (m.signed(chip.vel_xy, 24), m.signed(chip.vel_xy >> 32, 24),
+                                 m.signed(chip.vel_z_drift, 24))
+            state["drift"] = m.signed(chip.vel_z_drift >> 32, 32)
+
+        self.add(Event(lo, hi, "reload", reads=registers, apply=start, name="reload start"))
+        for index, slot in enumerate(aided):
+            slot_lo = lo + 2 * index * CLK_NS
+            slot_hi = hi + (2 * index + 60) * CLK_NS
+
+            def write(chip, slot=slot):
+                geometry = chip.ctx[(3 << 6) | slot]
+                if geometry is None:
+                    self.fail(f"reload reads unknown geometry of slot {slot}")
+                carrier_base = chip.rate_base & m.MASK32
+                code_base = chip.rate_base >> 32
+                carrier_scale = m.signed(chip.rate_scale, 24)
+                code_scale = m.signed(chip.rate_scale >> 32, 24)
+                chip.ctx[slot] = m.projection(state["velocity"], state["drift"], geometry,
+                                              carrier_base, code_base, carrier_scale, code_scale)
+
+            reads = [("ctx", (3 << 6) | slot), ("reg", m.REG_RATE_BASE), ("reg", m.REG_RATE_SCALE)]
+            self.add(Event(slot_lo, slot_hi, "reload", reads=reads, writes=[("ctx", slot)], apply=write,
+                           name=f"reload slot {slot}"))
+        self.reload_free = hi + (2 * len(aided) + 60) * CLK_NS
+        self.reload_free_lo = lo + 2 * len(aided) * CLK_NS
+        self.last_commit = commit.lo
+        self.last_reload_cycles = 2 * len(aided)
+
+    def scenario_aiding_hint(self, commit):
+        return self.scenario.aiding_at(commit.lo)
+
+    def reset_action(self, kind, start, stop):
+        def apply(chip):
+            chip.core_reset()
+            for event in self.queue:
+                if event.reads == (("block",),) and event.lo > stop:
+                    continue
+                if event.source in ("lane", "seq", "accum") and event.key > start and not event.dead:
+                    if event.lo < stop and event.source == "lane":
+                        self.fail(f"{kind} reset at {start:.0f} ns meets {event}")
+                    if event.source == "accum" and event.lo < start:
+                        continue
+                    event.dead = True
+            self.pending_dumps = []
+        return apply
