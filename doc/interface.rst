@@ -369,13 +369,16 @@ ascending order, reads word 3 and writes word 0 with
 
    dot     = (vx * los_x + vy * los_y + vz * los_z) >>> 15        (2^-8 m/s)
    s       = dot + (range_rate <<< 4) + drift                      (2^-8 m/s)
-   carrier = CARRIER_BASE + ((s * CARRIER_SCALE) >>> 24)   mod 2^32
-   code    = CODE_BASE    + ((s * CODE_SCALE)    >>> 24)   mod 2^32
+   carrier = CARRIER_BASE + ((s * CARRIER_SCALE) >>> 16)   mod 2^32
+   code    = CODE_BASE    + ((s * CODE_SCALE)    >>> 16)   mod 2^32
 
 All products are exact signed products, and ``>>>`` is an arithmetic shift that rounds towards minus
 infinity. ``vx``, ``vy``, ``vz`` are signed 24-bit values in 2^-8 m/s, ``drift`` is a signed 32-bit
-value in 2^-8 m/s, and the scales are signed 24-bit values. ``CHAN_AIDING`` is taken at the
-start of the reload too, while ``RATE_BASE`` and ``RATE_SCALE`` are read as the reload runs, so the
+value in 2^-8 m/s, and the scales are signed 24-bit values. At the L1 carrier
+(wavelength 0.19029 m) and 16.368 Msps, one 2^-8 m/s of range rate moves the carrier rate by 5.387
+LSB and the code rate, at twice the chip rate, by 0.006996 LSB, so ``CARRIER_SCALE`` is about
+-353,016 and ``CODE_SCALE`` about -458 (the rates fall as the range grows). ``CHAN_AIDING`` is taken
+at the start of the reload too, while ``RATE_BASE`` and ``RATE_SCALE`` are read as the reload runs, so the
 host writes them before the commit. The new rates take effect at each channel's next pass start. The reload takes the ``u_ctx`` port ahead of the lanes, and it ends
 within 120 cycles of the commit for up to 54 aided slots. ``TIMING_MAX`` keeps the longest reload,
 from the cycle the commit reaches the core to the cycle the last rate word is written.
@@ -664,7 +667,8 @@ Resets
 
 The SPI domain leaves the chip reset from the ``clk`` domain and only while ``spi_cs_n`` is high, so
 its reset ends before the first ``spi_sclk`` edge of the first transaction. A core reset clears
-``RESET.FE_RESET`` too, so the front end restarts at the same time. During a core reset the SPI port
+``RESET.FE_RESET`` too, so a front end held in reset starts capturing again. A write that sets both
+bits performs the core reset alone, and the front end keeps capturing. During a core reset the SPI port
 answers reads with status 0x5A and drops writes, the front-end words are not taken, and the
 interrupt is low. A request that is in flight when a core reset ends is acknowledged and dropped. A core reset
 during a pass loses that pass's dumps and leaves its slots' context words as they were loaded.

@@ -415,7 +415,9 @@ module host_interface #(
           pps_enable <= host_write_data[1];
         end
         REG_RESET[4:0]: begin
-          fe_reset <= host_write_data[1];
+          // A core reset clears this bit a few cycles later, so a write of both bits would only
+          // send a runt pulse to the front end; it performs the core reset alone.
+          fe_reset <= host_write_data[1] && !host_write_data[0];
         end
         REG_CHAN_ENABLE[4:0]: begin
           chan_enable <= host_write_data;

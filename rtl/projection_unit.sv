@@ -283,14 +283,14 @@ module projection_unit (
   // Rate words, the carrier in one cycle and the code in the next
   logic signed [23:0] scale;
   logic [31:0]        base;
-  logic [55:0]        scaled;
+  logic [47:0]        scaled;
   logic [31:0]        rate;
   logic [31:0]        carrier_rate;
 
   assign scale = code_valid ? code_scale : carrier_scale;
   assign base = code_valid ? code_base : carrier_base;
-  assign scaled = 56'(speed * scale) + {base, 24'd0};
-  assign rate = 32'(scaled >> 24);
+  assign scaled = 48'(speed * scale) + {base, 16'd0};
+  assign rate = 32'(scaled >> 16);
 
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
