@@ -1,0 +1,112 @@
+# Scan chains by location, after the first global placement
+# Four chains of equal length, one for each vertical strip of the core. A chain runs north
+# along the west half of its strip and back south along the east half, so both of its ends
+# lie near the scan pads on the south side.
+
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set scan_masters [dict values $scan_twins]
+
+# Flops on the falling edge (SPI output flops) lead their chain.
+set falling {}
+foreach cell [all_registers -fall_clock [all_clocks] -edge_triggered -cells] {
+  dict set falling [$block findInst [get_full_name $cell]] 1
+}
+
+# The first stage of a synchronizer (the wrapper's register stage1) never ends a chain.
+proc is_first_sync_stage {inst} {
+  set name [string map {\\ {}} [$inst getName]]
+  return [regexp {[./]stage1(\[[0-9]+\])?(\$|_reg|$)} $name]
+}
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ni $scan_masters} {
+    continue
+  }
+  set box [$inst getBBox]
+  lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+set flop_count [llength $flops]
+if {$flop_count < $scan_chains} {
+  error "Scan: only $flop_count scan flops"
+}
+
+# Strips of equal flop count, west to east
+set flops [lsort -real -index 1 $flops]
+set band 20.0
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+  set first [expr {$chain * $flop_count / $scan_chains}]
+  set last [expr {($chain + 1) * $flop_count / $scan_chains - 1}]
+  set strip [lrange $flops $first $last]
+  set half [expr {[llength $strip] / 2}]
+
+  # North along the west half, south along the east half, turning in bands of 20 um
+  set north {}
+  foreach flop [lrange $strip 0 [expr {$half - 1}]] {
+    lassign $flop inst x y
+    set row [expr {int($y / $band)}]
+    lappend north [list $inst $row [expr {$row % 2 ? -$x : $x}]]
+  }
+  set south {}
+  foreach flop [lrange $strip $half end] {
+    lassign $flop inst x y
+    set row [expr {int($y / $band)}]
+    lappend south [list $inst [expr {-$row}] [expr {$row % 2 ? $x : -$x}]]
+  }
+  set ordered {}
+  foreach flop [concat [lsort -integer -index 1 [lsort -real -index 2 $north]] \
+                       [lsort -integer -index 1 [lsort -real -index 2 $south]]] {
+    lappend ordered [lindex $flop 0]
+  }
+
+  # Falling-edge flops first
+  set leading {}
+  set rest {}
+  foreach inst $ordered {
+    if {[dict exists $falling $inst]} {
+      lappend leading $inst
+    } else {
+      lappend rest $inst
+    }
+  }
+  set ordered [concat $leading $rest]
+
+  # Last flop not a synchronizer's first stage
+  set end [expr {[llength $ordered] - 1}]
+  for {set index $end} {$index >= 0 && [is_first_sync_stage [lindex $ordered $index]]} {incr index -1} {}
+  if {$index < 0} {
+    error "Scan: chain $chain holds only first synchronizer stages"
+  }
+  set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
+
+  # Connections, scan_in to scan_out
+  set scan_in [[$block findInst u_pad_scan_in$chain] findITerm p2c]
+  set previous [$scan_in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block scan_in_core_$chain]
+    $scan_in connect $previous
+  }
+  foreach inst $ordered {
+    [$inst findITerm SCD] connect $previous
+    set q [$inst findITerm Q]
+    set previous [$q getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block [$inst getName]_scan]
+      $q connect $previous
+    }
+  }
+  set scan_out [[$block findInst u_pad_scan_out$chain] findITerm c2p]
+  set tie_net [$scan_out getNet]
+  $scan_out disconnect
+  $scan_out connect $previous
+
+  # The constant that held the scan output goes if nothing else reads it.
+  if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {
+    set tie [[lindex [$tie_net getITerms] 0] getInst]
+    odb::dbInst_destroy $tie
+    odb::dbNet_destroy $tie_net
+  }
+  puts "Scan: chain $chain has [llength $ordered] flops, [llength $leading] on the falling edge first"
+}
