@@ -5,6 +5,7 @@
     "rtl/synchronizer.sv",
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
+    "rtl/reset_mux.sv",
     "rtl/sram_1024x64.sv",
     "rtl/sram_512x64.sv",
     "rtl/sram_256x64.sv",
@@ -24,16 +25,36 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 9.433, "target_ns": 9.433},
-    {"port": "fe_clk", "period_ns": 61.09, "target_ns": 61.09},
-    {"port": "spi_sclk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 9.433,
+      "target_ns": 9.433
+    },
+    {
+      "port": "fe_clk",
+      "period_ns": 61.09,
+      "target_ns": 61.09
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "tb_wabash_corr",
-    "files": ["tb/tb_wabash_corr.sv"],
+    "files": [
+      "tb/tb_wabash_corr.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -49,9 +70,24 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/wabash_model.py",
-  "macros": ["RM_IHPSG13_1P_1024x64_c2_bm_bist", "RM_IHPSG13_1P_512x64_c2_bm_bist", "RM_IHPSG13_1P_256x64_c2_bm_bist"],
+  "macros": [
+    "RM_IHPSG13_1P_1024x64_c2_bm_bist",
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_1P_256x64_c2_bm_bist"
+  ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -118,6 +118,7 @@ module host_interface #(
   logic        fetch_discard;
   logic [63:0] read_data [READ_DEPTH];
   logic [1:0]  read_head;
+  logic [63:0] read_head_data;
   logic [1:0]  read_tail;
   logic [1:0]  read_count;
   logic        read_push;
@@ -321,8 +322,17 @@ module host_interface #(
     end else if (read_pop) begin
       response_toggle <= !response_toggle;
       response_tag    <= read_tag;
-      response_data   <= read_data[read_head];
+      response_data   <= read_head_data;
     end
+  end
+
+  // Head of the read queue, three entries
+  always_comb begin
+    case (read_head)
+      2'd1:    read_head_data = read_data[1];
+      2'd2:    read_head_data = read_data[2];
+      default: read_head_data = read_data[0];
+    endcase
   end
 
   // Access sequencer, writes first

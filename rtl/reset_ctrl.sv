@@ -41,7 +41,12 @@ module reset_ctrl (
     .sync_out (core_sync_rst_n)
   );
 
-  assign core_xing_rst_n = test_mode ? rst_n : core_sync_rst_n;
+  reset_mux u_core_xing_mux (
+    .func_rst_n (core_sync_rst_n),
+    .test_rst_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_xing_rst_n)
+  );
 
   // Soft reset of exactly 64 cycles
   assign soft_active = core_reset_request || (soft_count > 7'd1);
@@ -66,7 +71,12 @@ module reset_ctrl (
     end
   end
 
-  assign core_rst_n = test_mode ? rst_n : core_release;
+  reset_mux u_core_mux (
+    .func_rst_n (core_release),
+    .test_rst_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (core_rst_n)
+  );
 
   // SPI domain, released while no transaction runs
   synchronizer u_cs_sync (
@@ -84,7 +94,12 @@ module reset_ctrl (
     end
   end
 
-  assign spi_rst_n = test_mode ? rst_n : spi_release;
+  reset_mux u_spi_mux (
+    .func_rst_n (spi_release),
+    .test_rst_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (spi_rst_n)
+  );
 
   // Front-end domain
   synchronizer u_fe_reset_sync (
@@ -94,7 +109,12 @@ module reset_ctrl (
     .sync_out (fe_sync_rst_n)
   );
 
-  assign fe_xing_rst_n = test_mode ? rst_n : fe_sync_rst_n;
+  reset_mux u_fe_xing_mux (
+    .func_rst_n (fe_sync_rst_n),
+    .test_rst_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (fe_xing_rst_n)
+  );
 
   synchronizer u_fe_level_sync (
     .clk      (fe_clk),
@@ -111,6 +131,11 @@ module reset_ctrl (
     end
   end
 
-  assign fe_rst_n = test_mode ? rst_n : fe_release;
+  reset_mux u_fe_mux (
+    .func_rst_n (fe_release),
+    .test_rst_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (fe_rst_n)
+  );
 
 endmodule

@@ -31,6 +31,7 @@ module spi_slave (
 
   logic        spi_clk_n;
   logic        transaction_rst_n;
+  logic        transaction_func_rst_n;
   logic        core_reset_sync;
   logic        request_ack_sync;
   logic        response_sync;
@@ -64,7 +65,14 @@ module spi_slave (
   assign spi_clk_n = ~spi_clk;
 
   // Chip select high clears only the transaction state
-  assign transaction_rst_n = test_mode ? spi_rst_n : (spi_rst_n && !spi_cs_n);
+  assign transaction_func_rst_n = spi_rst_n && !spi_cs_n;
+
+  reset_mux u_transaction_mux (
+    .func_rst_n (transaction_func_rst_n),
+    .test_rst_n (spi_rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (transaction_rst_n)
+  );
 
   // Synchronizers from the core
   synchronizer #(

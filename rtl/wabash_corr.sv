@@ -16,7 +16,7 @@ module wabash_corr (
   output logic [3:0] scan_out
 );
 
-  localparam int LANES = 8;
+  localparam int LANES = 6;
 
   logic       clk_core;
   logic       rst_n_core;
@@ -81,10 +81,10 @@ module wabash_corr (
   // South side
   sg13g2_IOPadIn      u_pad_test_mode (.pad(test_mode),   .p2c(test_mode_core));
   sg13g2_IOPadIn      u_pad_scan_en   (.pad(scan_en),     .p2c(scan_en_core));
-  sg13g2_IOPadIn      u_pad_scan_in0  (.pad(scan_in[0]),  .p2c(scan_in_core[0]));
-  sg13g2_IOPadIn      u_pad_scan_in1  (.pad(scan_in[1]),  .p2c(scan_in_core[1]));
-  sg13g2_IOPadIn      u_pad_scan_in2  (.pad(scan_in[2]),  .p2c(scan_in_core[2]));
-  sg13g2_IOPadIn      u_pad_scan_in3  (.pad(scan_in[3]),  .p2c(scan_in_core[3]));
+  (* keep *) sg13g2_IOPadIn u_pad_scan_in0  (.pad(scan_in[0]),  .p2c(scan_in_core[0]));
+  (* keep *) sg13g2_IOPadIn u_pad_scan_in1  (.pad(scan_in[1]),  .p2c(scan_in_core[1]));
+  (* keep *) sg13g2_IOPadIn u_pad_scan_in2  (.pad(scan_in[2]),  .p2c(scan_in_core[2]));
+  (* keep *) sg13g2_IOPadIn u_pad_scan_in3  (.pad(scan_in[3]),  .p2c(scan_in_core[3]));
   (* keep *) sg13g2_IOPadVdd   u_pad_vdd_s0 ();
   (* keep *) sg13g2_IOPadVss   u_pad_vss_s0 ();
   sg13g2_IOPadOut16mA u_pad_scan_out0 (.pad(scan_out[0]), .c2p(scan_out_core[0]));
