@@ -64,7 +64,9 @@ set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 set_max_delay 9.433 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to any clock
 set_false_path -hold -from [get_ports rst_n]
-# ins_mark is stamped through a two-flop synchronizer in the clk domain
+# ins_mark is stamped through a two-flop synchronizer in the clk domain. The zero input delay
+# only gives the timer a launch clock; the maximum delay is the bound.
+set_input_delay -clock clk 0.0 [get_ports ins_mark]
 set_max_delay 9.433 -ignore_clock_latency -from [get_ports ins_mark]
 # ins_mark has no hold relation to clk
 set_false_path -hold -from [get_ports ins_mark]

@@ -36,8 +36,11 @@ global_connect
 
 # Pad rows
 # The bond pads and the seal ring take the outer 140 um; the pad cells stand inside them.
+# The platform's pad view defines only the pad site, so the corner site is made to the corner
+# cell's size.
+make_fake_io_site -name wabash_corner_site -width 180 -height 180
 make_io_sites -horizontal_site sg13g2_ioSite -vertical_site sg13g2_ioSite \
-  -corner_site sg13g2_cornerSite -offset $io_offset
+  -corner_site wabash_corner_site -offset $io_offset
 
 # Evenly spaced pads
 # Rows run west to east and south to north, so the west and east lists are placed from the top.
@@ -67,6 +70,16 @@ connect_by_abutment
 # Bond pads, outside each pad cell
 place_bondpad -bond bondpad_70x70 -offset {5.0 -70.0} u_pad_*
 remove_io_rows
+
+# A bond pad is metal over its pad cell's pad pin and has no timing view, so it stays off the
+# netlist; the metal joins it to the pad in the layout.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "bondpad_70x70"} {
+    foreach pin [$inst getITerms] {
+      $pin disconnect
+    }
+  }
+}
 
 # The pad steps mark the nets at the pads special; timing passes over special nets.
 foreach net [[ord::get_db_block] getNets] {

@@ -11,6 +11,20 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05
 
+# The nets between pads and ports carry the board's load, which the pads drive by design; repair
+# must not buffer them outside the pad ring.
+foreach bterm [[ord::get_db_block] getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL"} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+# The pad cells look like buffers to repair, which would otherwise remove them.
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match sg13g2_IOPad* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # First placement, before the scan inputs are wired
 set placement_density 0.60
 global_placement -timing_driven -density $placement_density -pad_left 1 -pad_right 1
@@ -37,7 +51,7 @@ optimize_mirroring
 check_placement
 
 # Supplies of the new cells
-global_connect
+connect_supplies
 foreach inst [[ord::get_db_block] getInsts] {
   foreach iterm [$inst getITerms] {
     if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {

@@ -19,6 +19,8 @@ proc is_first_sync_stage {inst} {
   return [regexp {[./]stage1(\[[0-9]+\])?(\$|_reg|$)} $name]
 }
 
+set test_mode_net [[[$block findInst u_pad_test_mode] findITerm p2c] getNet]
+
 set flops {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ni $scan_masters} {
@@ -82,11 +84,15 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
   set ordered [concat [lreplace $ordered $index $index] [list [lindex $ordered $index]]]
 
   # Connections, scan_in to scan_out
-  set scan_in [[$block findInst u_pad_scan_in$chain] findITerm p2c]
+  set scan_in_pad [$block findInst u_pad_scan_in$chain]
+  set scan_in [$scan_in_pad findITerm p2c]
   set previous [$scan_in getNet]
   if {$previous eq "NULL"} {
     set previous [odb::dbNet_create $block scan_in_core_$chain]
+    set held [$scan_in_pad isDoNotTouch]
+    $scan_in_pad setDoNotTouch 0
     $scan_in connect $previous
+    $scan_in_pad setDoNotTouch $held
   }
   foreach inst $ordered {
     [$inst findITerm SCD] connect $previous
@@ -97,10 +103,25 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
       $q connect $previous
     }
   }
-  set scan_out [[$block findInst u_pad_scan_out$chain] findITerm c2p]
+  # The scan output pad is gated by test_mode, so in operation it stays low instead of following
+  # the last flop, and the functional mode has no timing path to it.
+  set pad [$block findInst u_pad_scan_out$chain]
+  set scan_out [$pad findITerm c2p]
   set tie_net [$scan_out getNet]
+  set held [$pad isDoNotTouch]
+  $pad setDoNotTouch 0
   $scan_out disconnect
-  $scan_out connect $previous
+  set gate [odb::dbInst_create $block [[$block getDataBase] findMaster sg13g2_and2_1] scan_out_gate_$chain]
+  [$gate findITerm A] connect $previous
+  [$gate findITerm B] connect $test_mode_net
+  set gated [odb::dbNet_create $block scan_out_core_$chain]
+  [$gate findITerm X] connect $gated
+  $scan_out connect $gated
+  $pad setDoNotTouch $held
+  set pad_box [$pad getBBox]
+  set x [expr {max([$pad_box xMin], [[$block getCoreArea] xMin])}]
+  $gate setLocation $x [[$block getCoreArea] yMin]
+  $gate setPlacementStatus PLACED
 
   # The constant that held the scan output goes if nothing else reads it.
   if {$tie_net ne "NULL" && [llength [$tie_net getITerms]] == 1} {

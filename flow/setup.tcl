@@ -57,3 +57,17 @@ proc save_stage {name} {
   write_db $::results/$name.odb
   write_def $::results/$name.def
 }
+
+# Supply rules for cells, macros and pads; every stage that adds cells calls this
+proc connect_supplies {} {
+  add_global_connection -net VDD -pin_pattern {^VDD$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+  add_global_connection -net VDD -pin_pattern {^VDD!$} -power
+  add_global_connection -net VDD -pin_pattern {^VDDARRAY!$} -power
+  add_global_connection -net VSS -pin_pattern {^VSS!$} -ground
+  add_global_connection -net VDD -pin_pattern {^vdd$} -power
+  add_global_connection -net VSS -pin_pattern {^vss$} -ground
+  add_global_connection -net IOVDD -pin_pattern {^iovdd$} -power
+  add_global_connection -net IOVSS -pin_pattern {^iovss$} -ground
+  global_connect
+}

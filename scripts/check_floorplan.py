@@ -392,6 +392,11 @@ def check_scan(report, placed, chains):
                         next_flops.append(instance)
                     elif instance == f"u_pad_scan_out{chain}" and pin == "c2p":
                         reached_out = True
+                    elif instance == f"scan_out_gate_{chain}" and pin == "A":
+                        # the test_mode gate in front of the scan output pad
+                        output = pin_net.get((instance, "X"))
+                        if output:
+                            frontier.append(output)
                     elif instance in components and passing.match(components[instance]["master"]):
                         output = pin_net.get((instance, "X")) or pin_net.get((instance, "Y"))
                         if output:

@@ -19,6 +19,10 @@ extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3
 name = "fast_1p32V_m40C"
 extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
 
+# The pad ring and bond pads need their views beside the kit's cells
+[platform]
+lef = ["$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_tech.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_stdcell.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef", "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"]
+
 [[mode]]
 name = "func"
 sdc = ["constraints/func.sdc"]
@@ -44,3 +48,72 @@ reason = "scan flops are swapped in and the four chains stitched by location aft
 
 [power]
 workload = "test=workload"
+
+# Board drivers and loads beside the locked port budgets
+[[timing.port]]
+name = "spi_io*"
+driver = "sg13g2_IOPadOut30mA"
+against = "pin"
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10000
+against = "pin"
+
+# Shift mode: the tester's budgets on every pin at 40 ns
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [2.0, 10.0]
+output_ns = [0.0, 10.0]
+against = "pin"
+
+# Crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func"]
+reason = "chip reset, asserted asynchronously and released through a synchronizer in each domain"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+modes = ["shift"]
+reason = "in scan mode the synchronizers are bypassed and rst_n resets every flop directly; it stays high while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ins_mark"]
+reason = "asynchronous INS time mark, stamped after two flops"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["spi_cs_n"]
+to = ["u_core.u_host_interface.u_cs_sync.stage1", "u_core.u_reset_ctrl.u_cs_sync.stage1"]
+reason = "chip select level seen by the core, to end a burst and to release the SPI reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_fe_capture.fe_toggle", "u_core.u_host_interface.fe_reset", "u_core.u_host_interface.request_ack", "u_core.u_host_interface.response_toggle", "u_core.u_host_interface.u_spi_slave.request_toggle", "u_core.u_host_interface.u_spi_slave.response_ack", "u_core.u_reset_ctrl.core_in_reset"]
+reason = "two-phase toggles of the word hand-overs and their acknowledges, the front-end reset level and the core-in-reset level"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_fe_capture.fe_word", "u_core.u_fe_capture.fe_first"]
+reason = "sample word and first-word flag held for 16 front-end clocks and taken after the synchronized toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_interface.u_spi_slave.request_data", "u_core.u_host_interface.u_spi_slave.request_address", "u_core.u_host_interface.u_spi_slave.request_tag", "u_core.u_host_interface.u_spi_slave.request_write"]
+reason = "SPI request word held until the core acknowledges it, taken after the synchronized request toggle"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_host_interface.response_data", "u_core.u_host_interface.response_tag"]
+reason = "read word and its tag held until the SPI side acknowledges, taken after the synchronized response toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_reset_ctrl.spi_release"]
+reason = "releases the SPI domain's reset only while spi_cs_n is high, when spi_sclk does not run, so no spi_sclk edge meets the release"
