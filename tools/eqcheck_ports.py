@@ -4,7 +4,9 @@
 gatesyn ref refuses a pad whose inout pin takes one bit of a multi-bit inout port, so both
 designs get such a port as one scalar port per bit, named as the bits (\\spi_io[0] ). Scan
 outputs that the RTL lacks are taken off the netlist with their pads, as gatesyn ref --remove-port
-takes them off the reference.
+takes them off the reference. An input pad named with --wire-pad becomes a plain assignment in
+both designs, so that a constant held on its port reaches the logic behind the pad (the pads are
+otherwise compared as boxes, and their outputs are free).
 """
 
 import argparse
@@ -101,11 +103,24 @@ def remove_output(module, name):
     return module[:start] + header + body
 
 
+def wire_pad(module, name):
+    instance = re.compile(r"^[ \t]*sg13g2_IOPadIn\s+\\?" + re.escape(name)
+                          + r"\s*\((?P<pins>(?:(?!\);).)*?)\);[ \t]*\n?", re.M | re.S)
+    found = instance.search(module)
+    if not found:
+        sys.exit(f"eqcheck_ports: no input pad {name}")
+    pins = dict(re.findall(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)", found.group("pins")))
+    if "pad" not in pins or "p2c" not in pins:
+        sys.exit(f"eqcheck_ports: pad {name} lacks a pad or p2c connection")
+    return module[:found.start()] + f"  assign {pins['p2c']} = {pins['pad']};\n" + module[found.end():]
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("--top", required=True)
     parser.add_argument("--split", action="append", default=[], help="multi-bit inout port to split into bits")
     parser.add_argument("--remove", action="append", default=[], help="output port to turn into an inner net")
+    parser.add_argument("--wire-pad", action="append", default=[], help="input pad to replace by an assignment")
     parser.add_argument("source")
     parser.add_argument("copy")
     args = parser.parse_args()
@@ -118,6 +133,8 @@ def main():
         module = split_port(module, name)
     for name in args.remove:
         module = remove_output(module, name)
+    for name in args.wire_pad:
+        module = wire_pad(module, name)
     with open(args.copy, "w") as handle:
         handle.write(text[:start] + module + text[end:])
 

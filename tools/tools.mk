@@ -54,13 +54,13 @@ EQ_DIR = build/eq/$(EQ_NAME)
 eqcheck: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/eqcheck_ports.py
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/golden $(EQ_DIR)/candidate $(EQ_DIR)/hints
-	python3 tools/eqcheck_ports.py --top wabash_corr --split spi_io \
+	python3 tools/eqcheck_ports.py --top wabash_corr --split spi_io --wire-pad u_pad_scan_en \
 	  $(filter %/wabash_corr.sv,$(RTL_FILES)) $(EQ_DIR)/golden/wabash_corr.sv
 	$(GATESYN) ref --top wabash_corr $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  --ignore-assertions --findings $(EQ_DIR)/golden/findings.txt -o $(EQ_DIR)/golden/reference.v \
 	  $(filter-out %/wabash_corr.sv,$(RTL_FILES)) $(EQ_DIR)/golden/wabash_corr.sv 2> $(EQ_DIR)/golden/ref.log \
 	  || { tail -20 $(EQ_DIR)/golden/ref.log; exit 1; }
-	python3 tools/eqcheck_ports.py --top wabash_corr --split spi_io --remove scan_out \
+	python3 tools/eqcheck_ports.py --top wabash_corr --split spi_io --remove scan_out --wire-pad u_pad_scan_en \
 	  $(EQ_NETLIST) $(EQ_DIR)/candidate/netlist.v
 	if [ -n "$$(ls -A $(SYNTH_DIR)/stages 2>/dev/null)" ]; then cp -r $(SYNTH_DIR)/stages/. $(EQ_DIR)/hints/; fi
 	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,]|]|" \
