@@ -53,13 +53,11 @@ workload = "test=workload"
 [[timing.port]]
 name = "spi_io*"
 driver = "sg13g2_IOPadOut30mA"
-against = "pin"
 
 [[timing.port]]
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10000
-against = "pin"
 
 # Shift mode: the tester's budgets on every pin at 40 ns
 [[timing.port]]
@@ -67,7 +65,6 @@ name = "*"
 modes = ["shift"]
 input_ns = [2.0, 10.0]
 output_ns = [0.0, 10.0]
-against = "pin"
 
 # Crossings
 [[crossing]]
