@@ -3,13 +3,12 @@
 # would otherwise wait for a user.
 
 if {[catch {
-  set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
-  read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
-  read_lef $kit/sg13g2_io/lef/sg13g2_io.lef
-  read_lef $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef/bondpad_70x70.lef
+  set views $::env(FLOW_HOME)/platforms/ihp-sg13g2/lef
+  foreach view {sg13g2_tech sg13g2_stdcell sg13g2_io bondpad_70x70} {
+    read_lef $views/$view.lef
+  }
   foreach size {1024x64 512x64 256x64} {
-    read_lef $kit/sg13g2_sram/lef/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
+    read_lef $views/RM_IHPSG13_1P_${size}_c2_bm_bist.lef
   }
   read_def $::env(DEF_FILE)
 

@@ -1,0 +1,46 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the slow corner (1.08 V, 125 C) in the
+``func`` mode with 5% derates; before the clock tree the clocks are ideal. Each run's record says
+what it found and what changed after it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - `size <2026-12-23-size.rst>`_
+     - ``66c1d63``
+     - synthesis at 6 to 9 lanes
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 826,194 at 6 lanes
+   * - `place-1 <2026-12-23-place.rst>`_
+     - ``66c1d63``, 8 lanes
+     - placement
+     - -5.144
+     - -34.4
+     - -0.66
+     - not routed
+     - not routed
+     - 1,124,179
+   * - `place-2 <2026-12-23-place.rst>`_
+     - ``802f11e``, 6 lanes
+     - placement
+     - -0.901 (SPI inputs), +0.43 (``clk`` to ``clk``)
+     - -13.38
+     - -0.658
+     - not routed
+     - not routed
+     - 1,035,598
