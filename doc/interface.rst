@@ -1,10 +1,10 @@
 Wabash-CORR interface specification
 ===================================
 
-Wabash-CORR correlates 2-bit GNSS front-end samples against the replicas of 48 channels and hands
+Wabash-CORR correlates 2-bit GNSS front-end samples against the replicas of up to 36 channels and hands
 the host coherent sums over a quad SPI port. This document gives what is seen at the pins and
 registers, fully enough to verify from. The plan (plan.rst) derives the sizes and budgets behind it.
-Throughout, ``LANES`` is the number of correlator lanes (8), a channel slot is a number from 0 to 63,
+Throughout, ``LANES`` is the number of correlator lanes (6), a channel slot is a number from 0 to 63,
 and a block is 16,368 front-end samples (1 ms).
 
 Pins

@@ -22,37 +22,51 @@ Units
 
    * - Module
      - Function
-     - Plan estimate (cells)
+     - First estimate (cells)
+     - Synthesized at 6 lanes (cells)
    * - ``corr_lane`` (x ``LANES``)
      - carrier and code NCOs, C/A generator, six integrators, dump and context stages
      - 2,000 each
+     - 4,088 each, 24,526 in all
    * - ``projection_unit``
      - velocity dot line of sight, rate words, reload sequencing
      - 6,000
+     - 10,984
    * - ``accumulation_unit``
      - bit strip, coherent accumulators, history, bank swap, its own registers
      - 1,500
+     - 6,503
    * - ``sample_buffer``, ``fe_capture``
      - sample capture and packing, ping-pong buffer, sample broadcast
      - 900
+     - 1,914
    * - ``spi_slave``, ``host_interface``
      - quad SPI, crossings, host queues, registers, interrupt
      - 2,500
+     - 6,762
    * - ``block_sequencer``, ``context_port``, ``time_base``
      - passes and boundaries, ``u_ctx`` arbitration and store mask, block time
      - 800
-   * - ``reset_ctrl``, ``clock_mux``, ``clock_gate``, ``synchronizer``, ``sram_*``
-     - resets, test clock muxes, clock gates, synchronizers, SRAM wrappers
+     - 3,315
+   * - ``reset_ctrl``, ``clock_mux``, ``reset_mux``, ``clock_gate``, ``synchronizer``, ``sram_*``
+     - resets, test muxes, clock gates, synchronizers, SRAM wrappers
      - 300
+     - under 100
 
-The sum is about 28,000 cells at eight lanes. The first synthesis replaces these estimates, and
-``runs/`` keeps the counts.
+The first estimate summed to about 28,000 cells at eight lanes. Synthesis with the units kept as
+modules gives about 60,000 cells at six lanes and the flat synthesis 52,353 (48,681 without buffers
+and ties). The estimate took a lane as 2,000 cells, but a lane holds about 820 flops and the kit
+has no flop with an enable, so most of them come with a multiplexer. The run record of the size
+sweep (runs/) gives the counts for each lane count.
 
 Size parameter
 --------------
 
 ``LANES`` sets the number of lanes, each serving six channel slots, one per pass. The mission
-accepts 6 to 10 and we set it to the value whose synthesized cell count is nearest 30,000. Ten
+accepts 6 to 10 and we set it to the value whose synthesized cell count is nearest 30,000. No value
+comes near: six lanes give 52,353 cells and each further lane about 4,300 more. ``LANES`` is
+therefore 6, which serves 36 channel slots in six passes, and the planned size is corrected to
+about 52,000 cells. Ten
 lanes are excluded by the reload bound: 60 aided channels need 2 x 60 + 3 cycles plus host slots,
 127 cycles against 120. Every memory is sized for 64 slots, so 6 to 9 lanes fit with no change of
 address map.
@@ -151,23 +165,25 @@ sample.
 .. list-table::
    :header-rows: 1
 
-   * - Step
+   * - Step (six lanes, 36 slots)
      - Cycles
-   * - One reload of 48 channels, at worst delaying a pass boundary
-     - 103
-   * - Six pass boundaries, 40 context words each over the chain, with host slots
-     - 6 x 64 = 384
+   * - One reload of 36 aided slots, at worst delaying a pass boundary
+     - 2 x 36 + 3, with host slots about 79
+   * - Six pass boundaries, 30 context words each over the chain (53 cycles measured when quiet),
+       with host slots
+     - 6 x 64 = 384 at most
    * - Six passes of 16,368 samples
      - 98,208
    * - Last store
      - 32
    * - Total
-     - about 98,730 of 106,000 (93%)
+     - about 98,700 of 106,000 (93%)
 
-Dumps drain during the next pass: 24 read-modify-writes on ``u_acc``, 8 history writes and up to 16
+Dumps drain during the next pass: 18 read-modify-writes on ``u_acc``, 6 history writes and up to 12
 prediction reads in 16,368 cycles. The reload of ``N`` aided slots reads ahead by the depth of the
 projection pipeline and then alternates writes and reads, so it takes 2N plus about 3 cycles and one
-cycle per host slot (at most one in 32): 103 cycles for 48 channels and 115 for 54.
+cycle per host slot (at most one in 32). Aiding is set per slot from 0 to 63 whatever the lane count,
+so the reload bound is held at 54 slots too: 115 to 119 cycles against 120.
 
 Host reads
 ~~~~~~~~~~
@@ -227,9 +243,10 @@ The kit's fast view of the SRAMs is characterized at -55 C and stands for the fa
 Floorplan
 ---------
 
-The cell area is estimated at 700,000 um2 with scan flops, and the macros take 1,185,000 um2. At the
-starting utilization of 53% the core is about 3.56 mm2, a square of about 1,890 um. The first
-synthesis fixes the real figure, and the floorplan script derives the core from the synthesized area.
+The macros take 1,185,224 um2. The floorplan script derives the core from the synthesized cell area
+with scan flops, 961,158 um2 at six lanes, so at the starting utilization of 53% the core is a square
+of 2,012.6 by 2,014.7 um (4.05 mm2) and the die 2,741 um with the pad ring and bond pads. The first
+estimate of 700,000 um2 of cells gave 1,890 um.
 
 .. list-table::
    :header-rows: 1

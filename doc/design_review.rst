@@ -1,0 +1,139 @@
+Design review
+=============
+
+The plan was reviewed before any design work by readers who had no part in it and had only the
+requirements and the plan. Each finding below came with a failing case worked through the plan. A
+second reading of the plan added the cases numbered R1 to R6. The plan and the specification carry
+every fix, and the last column names the testbench run (``+test=NAME``) or the layout run that
+covers the case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - A one-word SPI write with ``spi_cs_n`` raised 20 ns after the last edge lost the word when
+       chip select cleared the held word and toggle, and partial resets left requests pending or
+       repeated.
+     - serious
+     - Two-phase toggles with acknowledge. Chip select clears only the bit counter, command state
+       and output enable. Crossing state is cleared by ``rst_n`` alone, a soft reset drops a
+       request in flight, and reads during a core reset answer not-ready.
+     - ``review`` (chip select half a clock after the last edge), ``resets``, ``reset_sweep``;
+       sign-off crossings
+   * - 2
+     - Host waits on ``u_ctx`` of up to 184 cycles across a reload and a pass boundary, longer than
+       one SPI word, so burst writes overwrote a waiting word and burst reads returned stale data.
+     - serious
+     - The reload reads ahead and takes 2N + 3 cycles. Every owner grants a waiting host within 32
+       cycles. Four-word queues each way, and 16 dummy clocks derived in interface.rst.
+     - ``context`` (256-word burst write and read across a reload and a pass boundary)
+   * - 3
+     - A lane's store at pass end undid a host write to context word 1 or 2 made during the pass.
+     - serious
+     - Enable and aiding are registers. A store mask drops the lane's store of a word the host has
+       written.
+     - ``context``
+   * - 4
+     - A slot enabled in mid-interval added its dumps onto an old interval's sums.
+     - moderate
+     - A working valid flag per slot, cleared at each swap. The first dump writes instead of adding.
+     - ``accum``
+   * - 5
+     - A pass with no code epoch added part A of the previous channel.
+     - moderate
+     - Both parts start at zero each pass. The dump carries the epoch count and both bit epochs.
+     - ``review`` (epoch at the first sample, the last sample and outside the block)
+   * - 6
+     - The south-east pin channel was sized as two rows and could not hold 128 output registers, the
+       accumulation unit and the late change's reserve.
+     - moderate
+     - Channels sized from their registers: about 100 um north-west and 130 um south-east.
+     - floorplan run and ``scripts/check_floorplan.py`` (channel density)
+   * - 7
+     - Nine lanes with alternating reads and writes gave the projection pipeline 12 cycles of latency
+       and missed the 120-cycle reload.
+     - moderate
+     - Read-ahead makes the reload 2N plus about 3 cycles at any depth. Ten lanes stay excluded.
+     - ``workload`` (``FIGURE reload_cycles``) and the size run in runs/
+   * - 8
+     - A reload only at block start waited up to 105,900 cycles after the commit.
+     - minor
+     - The commit starts the reload as soon as it reaches the core.
+     - ``workload``
+   * - 9
+     - The chains' directions disagreed between floorplan and text.
+     - minor
+     - Loads east, stores west, dumps east.
+     - floorplan picture in runs/
+   * - 10
+     - A 1PPS offset in the last cycles of a short block never matched.
+     - minor
+     - The offset must be below the shortest block the clock tolerances allow.
+     - ``time`` (largest allowed offset)
+   * - 11
+     - The SRAMs' fast view is characterized at -55 C, not -40 C.
+     - minor
+     - That view stands for the fast corner.
+     - sign-off timing at the fast corner
+   * - 12
+     - The kit has no falling-edge flop for the SPI output.
+     - minor
+     - Rising-edge flops on an inverted ``spi_sclk``.
+     - sign-off port budgets on ``spi_io``; scan shift simulation
+   * - 13
+     - A constant-zero overflow register in the host read mux would put the late change's logic in
+       the east-middle host logic.
+     - moderate
+     - The accumulation unit decodes its own registers and returns them over a read bus.
+     - ``review`` (read of ``ACC_OVERFLOW``); the ECO run later
+   * - 14
+     - Every driven SRAM input failed hold by up to 0.7 ns, and the north-west channel was sized for
+       92 registers where about 350 are needed.
+     - moderate
+     - SRAMs clocked early within the skew budget, hold repair on the rest, channels sized from
+       their registers.
+     - sign-off hold at both corners, hold buffer count in runs/
+   * - R1
+     - Context word 2 lost the half-chip bit and the delayed prompt and late code bits, so a channel
+       whose code Doppler left a block in the second half of a chip restarted half a chip behind.
+     - serious
+     - Word 2 stores the half-chip bit (53), prompt bit (54) and late bit (55).
+     - ``context`` (code drift across several half chips, words 1 and 2 against the model)
+   * - R2
+     - One mask bit for both context words made a host write to word 1 drop the lane's store of
+       word 2, and a store could overwrite a host write that the port had already taken.
+     - serious
+     - One mask bit per word and slot, tested at the ``u_ctx`` port in the cycle the store would be
+       written and cleared only by a load of the same word.
+     - ``context`` (host write to word 1 only during the pass)
+   * - R3
+     - Valid flags cleared at the swap described the new interval, not the finished bank, so a late
+       read could accept old sums as valid.
+     - moderate
+     - The flags are copied to ``ACC_VALID`` at the swap before the working flags clear.
+     - ``accum`` (late read after a disabled slot is enabled)
+   * - R4
+     - With the inverted-clock SPI flops at the end of a chain, the last rising-edge flop's captured
+       bit never reached ``scan_out``.
+     - moderate
+     - The inverted-clock flops go first in their chain, at the ``scan_in`` end.
+     - scan shift simulation with the exact chain length
+   * - R5
+     - The SPI reset could only be released by ``spi_sclk`` edges, so the first command after
+       ``rst_n`` was lost.
+     - serious
+     - The ``clk`` domain releases the SPI reset while ``spi_cs_n`` is high. The first transaction
+       may start 200 ns after ``rst_n`` rises.
+     - ``resets`` (first command 200 ns after ``rst_n``)
+   * - R6
+     - The SPI input delay named no clock edge, so setup could sign off 20 ns too loose.
+     - moderate
+     - The 16 ns maximum counts from the falling edge of ``spi_sclk`` and the 2 ns minimum from the
+       rising edge.
+     - constraints/func.sdc; sign-off port budgets
