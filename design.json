@@ -65,6 +65,7 @@
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=reset_sweep",
+      "+test=host",
       "+test=time"
     ]
   },

@@ -20,6 +20,11 @@ FS = 16.368e6
 CHIP_RATE = 1.023e6
 L1 = 1575.42e6
 NOMINAL_CODE_RATE = 1 << 29
+WAVELENGTH = 299792458.0 / L1
+
+# the interface specification's rate scales at L1 and 16.368 Msps
+CARRIER_SCALE_L1 = -353016
+CODE_SCALE_L1 = -458
 
 REG = lambda register: m.region_address(m.REGION_REGS, register)  # noqa: E731
 
@@ -113,15 +118,16 @@ def random_word(rng):
     return rng.getrandbits(64)
 
 
-def geometry_word(rng, range_rate=None):
-    los = [rng.randrange(-32768, 32768) for _ in range(3)]
-    if range_rate is None:
-        range_rate = rng.randrange(-32768, 32768)
-    fields = los + [range_rate]
+def pack_geometry(los, range_rate):
     word = 0
-    for index, value in enumerate(fields):
+    for index, value in enumerate(list(los) + [range_rate]):
         word |= (value & 0xFFFF) << (16 * index)
     return word
+
+
+def geometry_word(rng):
+    los = [rng.randrange(-32768, 32768) for _ in range(3)]
+    return pack_geometry(los, rng.randrange(-32768, 32768))
 
 
 def velocity_words(rng):
@@ -170,6 +176,56 @@ def commit_velocity(sc, rng):
     sc.burst_write(REG(m.REG_VEL_XY), [vel_xy, vel_z_drift, 0])
 
 
+def scale_word(carrier_scale, code_scale):
+    return (carrier_scale & 0xFFFFFF) | (code_scale & 0xFFFFFF) << 32
+
+
+def random_scales(rng):
+    return scale_word(rng.randrange(-(1 << 23), 1 << 23), rng.randrange(-(1 << 23), 1 << 23))
+
+
+def vehicle_words(velocity, drift):
+    """VEL_XY and VEL_Z_DRIFT for a velocity and clock drift in m/s."""
+    vx, vy, vz = (round(value * 256) for value in velocity)
+    vel_xy = (vx & 0xFFFFFF) | (vy & 0xFFFFFF) << 32
+    vel_z_drift = (vz & 0xFFFFFF) | (round(drift * 256) & m.MASK32) << 32
+    return vel_xy, vel_z_drift
+
+
+def commit_vehicle(sc, rng, velocity, drift):
+    """A commit of the vehicle's velocity, moved by up to 0.5 m/s on each axis since the last one."""
+    moved = [value + rng.uniform(-0.5, 0.5) for value in velocity]
+    vel_xy, vel_z_drift = vehicle_words(moved, drift)
+    sc.burst_write(REG(m.REG_VEL_XY), [vel_xy, vel_z_drift, 0])
+
+
+def tracking_geometry(rng, doppler, velocity, drift):
+    """Word 3 of an aided slot: a random line of sight, and the range-rate term that makes the
+    projected rates match a satellite's Doppler for the given velocity and drift."""
+    while True:
+        direction = [rng.gauss(0.0, 1.0) for _ in range(3)]
+        norm = math.sqrt(sum(value * value for value in direction))
+        if norm > 0.1:
+            break
+    los = [round(value / norm * 32000) for value in direction]
+    vx, vy, vz = (round(value * 256) for value in velocity)
+    dot = (vx * los[0] + vy * los[1] + vz * los[2]) >> 15
+    target = -doppler * WAVELENGTH * 256
+    range_rate = round((target - dot - round(drift * 256)) / 16)
+    assert -32768 <= range_rate < 32768
+    return pack_geometry(los, range_rate)
+
+
+def write_unused_sample_words(sc, rng, count):
+    """Host writes to word 1,023 of both sides, which the front end never writes and the passes
+    never read, each read back at once."""
+    for index in range(count):
+        address = m.region_address(m.REGION_SB, ((index % 2) << 10) | 1023)
+        value = random_word(rng)
+        sc.write(address, value)
+        sc.read_expect(address, value)
+
+
 def slot_epochs(contexts):
     """Bit epochs a block can touch for each slot, with one spare on either side."""
     epochs = set()
@@ -183,27 +239,29 @@ def slot_epochs(contexts):
 # Scenarios
 
 def workload():
-    """16 slots in two passes, 8 aided, a commit in every block, a bank swap after three blocks."""
+    """Two passes of 2 x LANES slots with every other slot aided, a commit with the L1 scales in
+    every block, a bank swap after three blocks, and a reload of 54 aided slots."""
     sc = Scenario("workload", 101)
     rng = sc.rng
     sats = satellites(11)
     sc.add_stream_blocks(make_stream(sats, 2, 12))
-    slots = list(range(16))
+    slots = list(range(2 * m.LANES))
     aided = sum(1 << slot for slot in slots if slot % 2)
+    tracked = {slot: sats[(slot // 2) % len(sats)] for slot in slots}
 
     contexts = {}
     for slot in slots:
-        if slot < 12:
-            sat = sats[slot // 2]
-            offset = 0 if slot % 2 == 0 else rng.choice([-3, -2, 2, 3])
-            contexts[slot] = sat.context(0, early_offset=offset, carrier_offset=rng.uniform(-40, 40),
-                                         reserved=rng.getrandbits(8))
-        else:
-            prn = rng.randrange(1, 33)
-            word2 = m.code_word_at(prn, rng.randrange(2046), ms=rng.randrange(20),
-                                   epoch=rng.randrange(1024), reserved=rng.getrandbits(8))
-            word0 = (NOMINAL_CODE_RATE + rng.randrange(-3000, 3000)) << 32 | rng.getrandbits(32)
-            contexts[slot] = [word0, random_word(rng), word2]
+        offset = 0 if slot % 2 == 0 else rng.choice([-3, -2, 2, 3])
+        contexts[slot] = tracked[slot].context(0, early_offset=offset, carrier_offset=rng.uniform(-40, 40),
+                                               reserved=rng.getrandbits(8))
+    velocity = [rng.uniform(-40.0, 40.0) for _ in range(3)]
+    drift = rng.uniform(-150.0, 150.0)
+
+    # each aided slot's range-rate term completes its satellite's Doppler for this velocity and drift
+    geometry = [geometry_word(rng) for _ in range(64)]
+    for slot in slots:
+        if slot % 2:
+            geometry[slot] = tracking_geometry(rng, tracked[slot].doppler, velocity, drift)
 
     sc.chip_reset(200)
     sc.label("workload reset")
@@ -211,33 +269,26 @@ def workload():
     sc.align(0, side=0)
     sc.label("workload setup")
     sc.write(REG(m.REG_RATE_BASE), (NOMINAL_CODE_RATE << 32) | 0)
-    sc.write(REG(m.REG_RATE_SCALE), (5447 << 32) | ((1 << 23) - 1))
+    sc.write(REG(m.REG_RATE_SCALE), scale_word(CARRIER_SCALE_L1, CODE_SCALE_L1))
     sc.write(REG(m.REG_ACC_CONFIG), 3 | (4 << 16))
     sc.write(REG(m.REG_IRQ_ENABLE), 1)
     sc.write(REG(m.REG_CHAN_AIDING), aided)
-    geometry = [geometry_word(rng) for _ in range(64)]
-    for slot in slots:
-        if slot < 12:
-            sat = sats[slot // 2]
-            rate = sat.doppler / FS * 2 ** 32
-            geometry[slot] = geometry_word(rng, range_rate=int(rate / 8) & 0x7FFF)
-            geometry[slot] &= ~0xFFFFFFFFFFFF
     write_slot_words(sc, 3, list(range(64)), geometry)
     for word in range(3):
         write_slot_words(sc, word, slots, [contexts[slot][word] for slot in slots])
     preset_predictions(sc, rng, slot_epochs(contexts))
-    preset_history(sc, rng, 0, 16)
+    preset_history(sc, rng, 0, len(slots))
     for bank in (0, 1):
-        preset_acc(sc, rng, bank, 0, 16)
-    commit_velocity(sc, rng)
+        preset_acc(sc, rng, bank, 0, len(slots))
+    commit_vehicle(sc, rng, velocity, drift)
     sc.wait_ns(3000)
-    read_slot_words(sc, 0, 0, 16)
+    read_slot_words(sc, 0, 0, len(slots))
     sc.write(REG(m.REG_CONTROL), 1)
     sc.read(REG(m.REG_CONTROL))
     sc.read(REG(m.REG_ACC_CONFIG))
 
     sc.wait_edge(1, 200)
-    sc.write(REG(m.REG_CHAN_ENABLE), 0xFFFF)
+    sc.write(REG(m.REG_CHAN_ENABLE), (1 << len(slots)) - 1)
 
     for block in (2, 3):
         sc.wait_edge(block, 1200)
@@ -246,10 +297,10 @@ def workload():
         sc.label(f"workload block {block - 1}")
         sc.read_expect(REG(m.REG_STATUS), block % 2)
         sc.read_expect(REG(m.REG_TIME_NOW), block, mask=m.MASK32)
-        read_slot_words(sc, 1, 0, 16)
-        read_slot_words(sc, 2, 0, 16)
-        read_history(sc, 0, 16)
-        read_acc(sc, 0, 0, 16)
+        read_slot_words(sc, 1, 0, len(slots))
+        read_slot_words(sc, 2, 0, len(slots))
+        read_history(sc, 0, len(slots))
+        read_acc(sc, 0, 0, len(slots))
         sc.read(REG(m.REG_ACC_STATUS))
         sc.read(REG(m.REG_ACC_VALID))
         sc.read(REG(m.REG_IRQ_STATUS))
@@ -258,9 +309,9 @@ def workload():
             sc.write(REG(m.REG_IRQ_STATUS), 1)
             sc.read(REG(m.REG_IRQ_STATUS))
             sc.expect_irq(0)
-        commit_velocity(sc, rng)
+        commit_vehicle(sc, rng, velocity, drift)
         sc.wait_ns(3000)
-        read_slot_words(sc, 0, 0, 16)
+        read_slot_words(sc, 0, 0, len(slots))
 
     sc.label("workload figures")
     sc.timing(0b101, pass_cycles=m.SAMPLES_PER_BLOCK, reload_bound=120)
@@ -272,7 +323,6 @@ def workload():
     sc.timing(0b010, pass_cycles=0, reload_bound=120)
     sc.end()
     return sc
-
 
 
 def satellite_at(rng, prn, early, code_rate, ms_total, doppler=None, amplitude=None):
@@ -306,7 +356,7 @@ def write_predictions(sc, words):
 
 def common_setup(sc, interval, hist_shift, run=1, irq_enable=1):
     sc.write(REG(m.REG_RATE_BASE), (NOMINAL_CODE_RATE << 32) | 0)
-    sc.write(REG(m.REG_RATE_SCALE), (5447 << 32) | ((1 << 23) - 1))
+    sc.write(REG(m.REG_RATE_SCALE), random_scales(sc.rng))
     sc.write(REG(m.REG_ACC_CONFIG), interval | (hist_shift << 16))
     sc.write(REG(m.REG_IRQ_ENABLE), irq_enable)
     sc.write(REG(m.REG_CONTROL), run)
@@ -339,8 +389,11 @@ def review():
         contexts[slot] = sat.context(0, carrier_offset=rng.uniform(-30, 30), reserved=rng.getrandbits(8))
     for slot in (7, 9, 11, 13, 15, 17, 18, 19, 21, 22, 23):
         contexts[slot] = random_context(rng, (300, 318))
-    block1_slots = list(range(0, 17))
-    block2_slots = [slot for slot in range(0, 17) if slot != 7] + [20]
+    # the host writes the one slot of pass 2 during its pass, and a slot is enabled in block 2
+    own_pass_slot = 2 * m.LANES
+    late_slot = 2 * m.LANES + 4
+    block1_slots = list(range(0, own_pass_slot + 1))
+    block2_slots = [slot for slot in block1_slots if slot != 7] + [late_slot]
 
     sc.chip_reset(200)
     sc.label("review reset")
@@ -389,8 +442,8 @@ def review():
     # block 1 runs passes 0 to 2 from the start of block 2
     sc.wait_edge(2, 2800)
     sc.label("finding 5 contexts")
-    read_slot_words(sc, 1, 0, 8)
-    read_slot_words(sc, 2, 0, 8)
+    read_slot_words(sc, 1, 0, m.LANES)
+    read_slot_words(sc, 2, 0, m.LANES)
 
     sc.wait_edge(2, 3300)
     sc.label("finding 2 burst write")
@@ -410,9 +463,9 @@ def review():
     sc.burst_write(m.ctx_address(0, 0), burst)
 
     sc.label("finding 3")
-    host_words = tracking[16].context(m.SAMPLES_PER_BLOCK, early_offset=1, reserved=0xA5)
-    sc.write(m.ctx_address(1, 16), host_words[1])
-    sc.write(m.ctx_address(2, 16), host_words[2])
+    host_words = tracking[own_pass_slot].context(m.SAMPLES_PER_BLOCK, early_offset=1, reserved=0xA5)
+    sc.write(m.ctx_address(1, own_pass_slot), host_words[1])
+    sc.write(m.ctx_address(2, own_pass_slot), host_words[2])
     sc.wait_ns(25000)
     sc.label("finding 2 burst read")
     sc.burst_read(m.ctx_address(0, 0), 256)
@@ -436,17 +489,19 @@ def review():
 
 def context():
     """Code Doppler across half chips, host writes of one context word during the slot's pass,
-    reads during the pass, taps out of range, and a block with all 48 slots."""
+    reads during the pass, host writes to the sample buffer's unused word during passes, taps
+    out of range, and a block with every slot enabled, in which the slots above the running
+    ones keep their words."""
     sc = Scenario("context", 303)
     rng = sc.rng
     sats = satellites(31, 6)
     sc.add_stream_blocks(make_stream(sats, 2, 32))
-    all_slots = list(range(48))
+    all_slots = list(range(m.RUNNING_SLOTS + 12))
     contexts = {}
     drifts = {0: 250000, 1: -250000, 2: 600000, 3: -600000, 4: 900000, 5: -900000}
     for slot, delta in drifts.items():
         contexts[slot] = sats[slot].context(0, code_rate_delta=delta, reserved=rng.getrandbits(8))
-    for slot in range(6, 48):
+    for slot in all_slots[6:]:
         if slot % 3 == 0:
             contexts[slot] = random_context(rng, (500, 530))
         else:
@@ -475,13 +530,17 @@ def context():
         write_slot_words(sc, word, all_slots, [contexts[slot][word] for slot in all_slots])
     predictions = {epoch: random_word(rng) for epoch in slot_epochs(contexts)}
     write_predictions(sc, predictions)
-    preset_history(sc, rng, 0, 48)
+    preset_history(sc, rng, 0, len(all_slots))
     for bank in (0, 1):
-        preset_acc(sc, rng, bank, 0, 48)
+        preset_acc(sc, rng, bank, 0, len(all_slots))
     commit_velocity(sc, rng)
 
     sc.wait_edge(1, 200)
-    sc.write(REG(m.REG_CHAN_ENABLE), 0xFFFF)
+    sc.write(REG(m.REG_CHAN_ENABLE), (1 << 2 * m.LANES) - 1)
+
+    sc.wait_edge(2, 300)
+    sc.label("sample word 1023 in pass 0")
+    write_unused_sample_words(sc, rng, 8)
 
     sc.wait_edge(2, 3600)
     sc.label("writes during own pass")
@@ -497,12 +556,16 @@ def context():
 
     sc.wait_edge(2, 5800)
     sc.label("context block 1")
-    read_slot_words(sc, 1, 0, 16)
-    read_slot_words(sc, 2, 0, 16)
-    read_acc(sc, 1, 0, 16)
-    read_history(sc, 0, 16)
+    read_slot_words(sc, 1, 0, 2 * m.LANES)
+    read_slot_words(sc, 2, 0, 2 * m.LANES)
+    read_acc(sc, 1, 0, 2 * m.LANES)
+    read_history(sc, 0, 2 * m.LANES)
     sc.read(REG(m.REG_ACC_VALID))
-    sc.write(REG(m.REG_CHAN_ENABLE), (1 << 48) - 1)
+    sc.write(REG(m.REG_CHAN_ENABLE), (1 << 64) - 1)
+
+    sc.wait_edge(3, 600)
+    sc.label("sample word 1023 in pass 0")
+    write_unused_sample_words(sc, rng, 8)
 
     sc.wait_edge(3, 13400)
     sc.write(REG(m.REG_CHAN_ENABLE), 0)
@@ -511,10 +574,10 @@ def context():
     sc.read(REG(m.REG_ACC_VALID))
     sc.read(REG(m.REG_ACC_STATUS))
     sc.timing(0b001, pass_cycles=m.SAMPLES_PER_BLOCK, reload_bound=120)
-    read_slot_words(sc, 1, 0, 48)
-    read_slot_words(sc, 2, 0, 48)
-    read_acc(sc, 1, 0, 48)
-    read_history(sc, 0, 48)
+    read_slot_words(sc, 1, 0, len(all_slots))
+    read_slot_words(sc, 2, 0, len(all_slots))
+    read_acc(sc, 1, 0, len(all_slots))
+    read_history(sc, 0, len(all_slots))
     sc.end()
     return sc
 
@@ -535,8 +598,8 @@ def accum():
             contexts[slot] = sats[slot % 6].context(0, early_offset=rng.choice([0, 0, 0, 2]),
                                                     carrier_offset=rng.uniform(-20, 20),
                                                     reserved=rng.getrandbits(8))
-    first_slots = [slot for slot in range(16) if slot not in (5, 12)]
-    second_slots = [slot for slot in range(24) if slot not in (1, 9)]
+    first_slots = [slot for slot in range(2 * m.LANES) if slot not in (5, m.LANES + 4)]
+    second_slots = [slot for slot in range(3 * m.LANES) if slot not in (1, 9)]
 
     sc.chip_reset(200)
     sc.label("accum reset")
@@ -615,7 +678,7 @@ def resets():
     rng = sc.rng
     sats = satellites(51, 6)
     sc.add_stream_blocks(make_stream(sats, 2, 52))
-    slots = list(range(16))
+    slots = list(range(2 * m.LANES))
     contexts = {}
     for slot in slots:
         contexts[slot] = sats[slot % 6].context(0, early_offset=rng.choice([0, 0, 1, -2]),
@@ -639,7 +702,7 @@ def resets():
     sc.align(0, side=0)
     sc.label("resets setup")
     common_setup(sc, 2, 5)
-    sc.write(REG(m.REG_CHAN_AIDING), 0xFF00)
+    sc.write(REG(m.REG_CHAN_AIDING), ((1 << m.LANES) - 1) << m.LANES)
     write_slot_words(sc, 3, list(range(64)), [geometry_word(rng) for _ in range(64)])
     for word in range(3):
         write_slot_words(sc, word, slots, [contexts[slot][word] for slot in slots])
@@ -650,11 +713,11 @@ def resets():
     for index in range(8):
         sc.burst_write(m.hist_address(index, 0), [random_word(rng) for _ in range(16)])
     for bank in (0, 1):
-        preset_acc(sc, rng, bank, 0, 16)
+        preset_acc(sc, rng, bank, 0, len(slots))
     commit_velocity(sc, rng)
 
     sc.wait_edge(1, 200)
-    sc.write(REG(m.REG_CHAN_ENABLE), 0xFFFF)
+    sc.write(REG(m.REG_CHAN_ENABLE), (1 << len(slots)) - 1)
 
     sc.wait_edge(2, 700)
     sc.label("chip select high")
@@ -678,14 +741,14 @@ def resets():
     sc.label("block after fe reset")
     sc.read(REG(m.REG_ACC_VALID))
     sc.read(REG(m.REG_ACC_STATUS))
-    read_slot_words(sc, 1, 0, 16)
-    read_slot_words(sc, 2, 0, 16)
-    read_acc(sc, 0, 0, 16)
+    read_slot_words(sc, 1, 0, len(slots))
+    read_slot_words(sc, 2, 0, len(slots))
+    read_acc(sc, 0, 0, len(slots))
     sc.write(REG(m.REG_CHAN_ENABLE), 0)
     commit_velocity(sc, rng)
 
     sc.wait_edge(1, 200)
-    sc.write(REG(m.REG_CHAN_ENABLE), 0xFFFF)
+    sc.write(REG(m.REG_CHAN_ENABLE), (1 << len(slots)) - 1)
 
     sc.wait_edge(2, 3800)
     sc.label("core reset in pass 1")
@@ -697,10 +760,10 @@ def resets():
                      m.REG_VEL_Z_DRIFT, m.REG_RATE_BASE, m.REG_RATE_SCALE, m.REG_IRQ_STATUS,
                      m.REG_IRQ_ENABLE, m.REG_ACC_VALID, m.REG_ACC_STATUS, m.REG_ACC_CONFIG):
         sc.read(REG(register))
-    read_slot_words(sc, 1, 0, 16)
-    read_slot_words(sc, 2, 0, 16)
-    sc.burst_read(m.acc_address(0, 8, 0), 32)
-    sc.burst_read(m.acc_address(1, 8, 0), 32)
+    read_slot_words(sc, 1, 0, len(slots))
+    read_slot_words(sc, 2, 0, len(slots))
+    for bank in (0, 1):
+        sc.burst_read(m.acc_address(bank, m.LANES, 0), 4 * m.LANES)
     sentinels()
 
     sc.label("rst_n in a write")

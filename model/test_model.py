@@ -68,15 +68,37 @@ def test_no_epoch_slow_code():
 
 
 def test_projection_hand_numbers():
-    # 100 m/s along a line of sight of 0.5 is 50 m/s, 12,800 in 2^-8 m/s
+    # 100 m/s along a line of sight of 0.5 is 50 m/s, 12,800 in 2^-8 m/s; a scale of 2^15 halves it
     geometry = 16384
-    word = m.projection((25600, 0, 0), 0, geometry, 1000, 2000, 1 << 23, -(1 << 23))
+    word = m.projection((25600, 0, 0), 0, geometry, 1000, 2000, 1 << 15, -(1 << 15))
     assert word & m.MASK32 == 1000 + 6400
     assert word >> 32 == (2000 - 6400) & m.MASK32
     # (-1 * 1) >> 15 rounds to -1, and the range-rate term counts 16 per unit
     geometry = 1 | (5 << 48)
-    word = m.projection((-1, 0, 0), 0, geometry, 0, 0, 1 << 24, 1 << 24)
+    word = m.projection((-1, 0, 0), 0, geometry, 0, 0, 1 << 16, 1 << 16)
     assert word & m.MASK32 == 5 * 16 - 1
+    # the product's shift also rounds towards minus infinity: -1 * 1 >> 16 is -1
+    word = m.projection((0, 0, 0), -1, 0, 10, 10, 1, 1)
+    assert word == (9 << 32) | 9
+
+
+def test_projection_l1_scales():
+    # 100 m/s of range rate is 525.5 Hz of L1 Doppler: 137,898 carrier LSB and 180 code LSB at
+    # 16.368 Msps, both falling as the range grows
+    s = 100 * 256
+    word = m.projection((0, 0, 0), s, 0, 0, 1 << 29, -353016, -458)
+    carrier = m.signed(word, 32)
+    code = m.signed(word >> 32, 32) - (1 << 29)
+    assert carrier == -137897, carrier
+    assert code == -179, code
+    doppler = 100.0 / 0.19029
+    assert abs(carrier + doppler / 16.368e6 * 2 ** 32) < 4
+    assert abs(code + doppler / 1575.42e6 * 2 ** 29) < 2
+
+
+def test_lanes_in_id():
+    assert m.CHIP_ID & 0xFFFF == m.LANES == 6
+    assert m.pass_slots(m.PASSES - 1)[-1] == m.RUNNING_SLOTS - 1 == 35
 
 
 def test_integrator_bound():

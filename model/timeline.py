@@ -265,9 +265,10 @@ class Scenario:
             self._commit_event(edge)
             return
         if region == m.REGION_REGS and register == m.REG_RESET:
+            # with CORE_RESET set the write is the core reset alone, FE_RESET included
             if data & 1:
                 self._core_reset_event(edge)
-            if data & 2:
+            elif data & 2:
                 raise ScenarioError("front-end reset in a model scenario goes through fe_reset()")
             return
         if region == m.REGION_REGS and register == m.REG_IRQ_STATUS:
@@ -549,7 +550,9 @@ class Simulator:
     def add_accumulate(self, dump, lo, hi):
         slot = dump.slot
         resources = [("acc", (bank << 8) | (slot << 2) | tap) for bank in (0, 1) for tap in range(3)]
-        resources += [("hist", (index << 6) | slot) for index in range(8)]
+        # a dump writes one history word; an ms count written out of range gives no known word
+        indices = range(8) if dump.ms_start > 19 else [dump.ms_start // 4]
+        resources += [("hist", (index << 6) | slot) for index in indices]
         reads = [("pred", dump.epoch_a), ("pred", dump.epoch_b), ("reg", m.REG_ACC_CONFIG)]
         hit = self.reset_overlaps(lo, hi)
 

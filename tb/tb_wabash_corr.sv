@@ -4,6 +4,10 @@
 
 module tb_wabash_corr;
 
+  // the design's lane count, which the ID register reports and the cases were generated for
+  localparam int LANES = 6;
+  localparam int RUNNING_SLOTS = 6 * LANES;
+
   localparam int SAMPLES_PER_BLOCK = 16368;
   localparam int WORDS_PER_BLOCK = 1023;
   localparam int HISTORY = 1 << 18;
@@ -12,7 +16,8 @@ module tb_wabash_corr;
   localparam int MAX_BURST = 320;
   localparam int MAX_ERRORS = 20;
   localparam logic [63:0] SCRIPT_MAGIC = 64'h5741_4253_5343_0001;
-  localparam logic [63:0] CHIP_ID = 64'h5741_4253_0001_0008;
+  localparam logic [63:0] RUNNING_MASK = (64'd1 << RUNNING_SLOTS) - 64'd1;
+  localparam logic [63:0] CHIP_ID = {32'h5741_4253, 16'h0001, 16'(LANES)};
 
   localparam real FE_PERIOD = 61.09;
   localparam real SPI_PERIOD = 40.0;
@@ -361,6 +366,16 @@ module tb_wabash_corr;
       fail($sformatf("read %06h: status %02h, expected a5", address, status));
   endtask
 
+  // The lane count in ID must be the one that the bench and its cases are for
+  task automatic check_id(input string what);
+    logic [63:0] data;
+    read_value(REG_ID, data);
+    checks++;
+    if (data[15:0] !== 16'(LANES))
+      fail($sformatf("%s: ID reports %0d lanes, the bench and tests/cases are for %0d", what, data[15:0], LANES));
+    check64({what, ": ID"}, data, CHIP_ID);
+  endtask
+
   task automatic read_in_reset(input logic [23:0] address, input string what);
     logic [63:0] data;
     logic [7:0] status;
@@ -476,7 +491,13 @@ module tb_wabash_corr;
           spi_write(a[23:0], b, real'(c));
         end
         OP_READ: begin
-          read_check(a[23:0], b, c);
+          if (a[23:0] == REG_ID) begin
+            if (b !== CHIP_ID)
+              fail($sformatf("%s.script.hex expects ID %016h, not %016h: run model/make_cases.py",
+                             test_name, b, CHIP_ID));
+            check_id("script");
+          end else
+            read_check(a[23:0], b, c);
         end
         OP_BURST_WRITE: begin
           for (int w = 0; w < int'(b); w++)
@@ -607,7 +628,7 @@ module tb_wabash_corr;
     if (flags[1])
       $display("FIGURE reload_cycles %0d", reload_cycles);
     if (flags[2])
-      $display("FIGURE reload_cycles_8_aided %0d", reload_cycles);
+      $display("FIGURE reload_cycles_block %0d", reload_cycles);
     if (flags[1] || flags[2]) begin
       checks++;
       if (reload_cycles == 0 || reload_cycles > reload_bound)
@@ -709,12 +730,11 @@ module tb_wabash_corr;
     end
   endtask
 
-  // Traffic for the reset runs: random contexts and registers; epochs 0 to 9 and slots below 48
+  // Traffic for the reset runs: random contexts and registers; epochs 0 to 9 and the running slots
   task automatic random_traffic();
     logic [63:0] code;
-    logic [47:0] enable;
     for (int word = 0; word < 3; word++) begin
-      for (int slot = 0; slot < 48; slot++) begin
+      for (int slot = 0; slot < RUNNING_SLOTS; slot++) begin
         if (word == 0)
           xfer[slot] = {32'h2000_0000 + 32'($urandom_range(0, 40000)) - 32'd20000, $urandom};
         else if (word == 1)
@@ -729,17 +749,16 @@ module tb_wabash_corr;
           xfer[slot] = code;
         end
       end
-      spi_write_burst(ctx(word, 0), 48);
+      spi_write_burst(ctx(word, 0), RUNNING_SLOTS);
     end
-    for (int slot = 0; slot < 48; slot++)
+    for (int slot = 0; slot < RUNNING_SLOTS; slot++)
       xfer[slot] = random64();
-    spi_write_burst(ctx(3, 0), 48);
+    spi_write_burst(ctx(3, 0), RUNNING_SLOTS);
     for (int epoch = 0; epoch < 11; epoch++)
       xfer[epoch] = random64();
     spi_write_burst(REGION_PRED, 11);
-    enable = 48'(random64());
-    xfer[0] = {16'd0, enable};
-    xfer[1] = {16'd0, 48'(random64())};
+    xfer[0] = random64() & RUNNING_MASK;
+    xfer[1] = random64() & RUNNING_MASK;
     spi_write_burst(REG_CHAN_ENABLE, 2);
     xfer[0] = random64();
     xfer[1] = random64();
@@ -754,8 +773,8 @@ module tb_wabash_corr;
   endtask
 
   task automatic restore_traffic();
-    xfer[0] = {16'd0, 48'(random64())};
-    xfer[1] = {16'd0, 48'(random64())};
+    xfer[0] = random64() & RUNNING_MASK;
+    xfer[1] = random64() & RUNNING_MASK;
     spi_write_burst(REG_CHAN_ENABLE, 2);
     spi_write(REG_ACC_CONFIG, 64'($urandom_range(1, 3)));
     spi_write(REG_CONTROL, 64'd1);
@@ -854,15 +873,23 @@ module tb_wabash_corr;
     spi_write(REG_PPS_TIME, 64'd0);
   endtask
 
+  // Both bits in one write are the core reset alone: the front end keeps its block phase, so
+  // side 0 next fills from the front end's next block start, not from a restart at the write.
   task automatic step_core_fe_together();
+    longint write_edge;
+    longint start;
     int refused;
-    $display("%s: core and front-end reset in one write", now_text());
+    write_edge = fe_edges + $urandom_range(0, 1000);
+    start = next_block_start(write_edge + 700);
+    wait_edges_from(write_edge);
+    $display("%s: core and front-end reset in one write, %0d edges before a block start", now_text(),
+             start - fe_edges);
     spi_write(REG_RESET, 64'd3);
     fe_mark = fe_edges;
     wait_core_out_of_reset("core and front-end reset", refused);
-    read_check(REG_RESET, 64'd0, '1, "the core reset clears FE_RESET");
+    read_check(REG_RESET, 64'd0, '1, "a write of both bits leaves FE_RESET clear");
     check_reset_values("after the core and front-end reset");
-    check_restart(0, "front end restarted with the core", fe_mark - 4, fe_mark + 30);
+    check_next_block(start, "after a write of both reset bits");
   endtask
 
   task automatic step_core_in_fe_held();
@@ -915,27 +942,50 @@ module tb_wabash_corr;
     check_reset_values("after chip select in a core reset");
   endtask
 
-  // Sample buffer of the first block after a core reset: side 0 from its first word
+  // First block start of the front end at or after edge `from`, in its current block phase
+  function automatic longint next_block_start(input longint from);
+    return fe_origin + SAMPLES_PER_BLOCK * ((from - fe_origin + SAMPLES_PER_BLOCK - 1) / SAMPLES_PER_BLOCK);
+  endfunction
+
+  // The first complete block after a core reset fills side 0 from `start`, its first word
+  task automatic check_next_block(input longint start, input string what);
+    logic [63:0] word0;
+    longint origin;
+    bit found;
+    wait_edges_from(start + 16 * 41);
+    read_check(REG_STATUS, 64'd0, 64'h1, {what, ", the first complete block fills side 0"});
+    read_value(REGION_SB, word0);
+    check64({what, ", first word"}, word0, driven_word(start));
+    if (word0 !== driven_word(start)) begin
+      find_block_origin(0, fe_mark - 20, origin, found);
+      if (found)
+        fail($sformatf("%s: side 0 holds a block from edge %0d, %0d edges after the reset mark, not the block from edge %0d",
+                       what, origin, origin - fe_mark, start));
+    end
+    spi_read_burst(REGION_SB | 24'd1, 40);
+    checks++;
+    if (xfer_status !== STATUS_TAKEN)
+      fail($sformatf("%s: burst read of side 0, status %02h", what, xfer_status));
+    for (int w = 1; w <= 40; w++)
+      check64($sformatf("%s, word %0d", what, w), xfer[w - 1], driven_word(start + 16 * w));
+  endtask
+
   task automatic step_final_core_block();
     longint start;
     int refused;
-    start = fe_origin + SAMPLES_PER_BLOCK * ((fe_edges - fe_origin + 1400) / SAMPLES_PER_BLOCK + 1);
+    start = next_block_start(fe_edges + 1400);
     wait_edges_from(start - 1200);
     $display("%s: core reset, then the next block", now_text());
     spi_write(REG_RESET, 64'd1);
     wait_core_out_of_reset("core reset before a block", refused);
-    wait_edges_from(start + 16 * 41);
-    read_check(REG_STATUS, 64'd0, 64'h1, "first complete block after a core reset fills side 0");
-    read_check(REGION_SB, driven_word(start), '1, "first word after a core reset");
-    read_check(REGION_SB | 24'd1, driven_word(start + 16), '1, "second word after a core reset");
-    read_check(REGION_SB | 24'd40, driven_word(start + 640), '1, "word 40 after a core reset");
+    check_next_block(start, "after a core reset");
   endtask
 
   task automatic test_reset_min();
     int order [9];
     $display("random start: seed %0d", seed);
     chip_reset(100.0);
-    read_check(REG_ID, CHIP_ID, '1, "first read after power-up rst_n");
+    check_id("first read after power-up rst_n");
     check_restart(0, "first block", fe_mark, fe_mark + 8);
     write_sentinels();
     random_traffic();
@@ -1057,6 +1107,111 @@ module tb_wabash_corr;
       read_check(ctx(3, 44), value, '1, $sformatf("read after rst_n at read clock %0d", 9 + j));
       read_check(REG_ID, CHIP_ID, '1, "second read after rst_n in a read");
     end
+    check_restart(0, "after the resets in a read", fe_mark, fe_mark + 8);
+  endtask
+
+  // rst_n inside one chip-select window: the SPI domain leaves reset only while chip select is
+  // high, so a whole write frame clocked in after rst_n, in the same window, is ignored.
+  task automatic sweep_rst_in_window();
+    logic [63:0] value;
+    for (int j = 0; j < 6; j++) begin
+      value = random64() | 64'd1;
+      spi_begin();
+      spi_header(CMD_WRITE, REG_CHAN_AIDING);
+      spi_send_word(random64(), 3 * j + 1);
+      #10.0;
+      rst_n = 1'b0;
+      #100.0;
+      rst_n = 1'b1;
+      fe_mark = fe_edges;
+      #300.0;
+      spi_header(CMD_WRITE, REG_CHAN_AIDING);
+      spi_send_word(value);
+      spi_end();
+      read_check(REG_CHAN_AIDING, 64'd0, '1, $sformatf("write frame after rst_n at data clock %0d, same chip select", 3 * j + 1));
+      read_check(REG_ID, CHIP_ID, '1, "read after rst_n in a chip-select window");
+      spi_write(REG_CHAN_AIDING, value);
+      read_check(REG_CHAN_AIDING, value, '1, "write in the next window");
+    end
+    check_restart(0, "after the resets in a chip-select window", fe_mark, fe_mark + 8);
+  endtask
+
+  // Chip select raised at each clock of a burst read, with a reload holding the context port in
+  // every other try, then a burst read of other words at once: the cut read's complete words are
+  // right, and the next read gets its own words, never one fetched ahead for the cut read.
+  task automatic sweep_cs_read();
+    logic [63:0] geometry [64];
+    logic [63:0] words [2];
+    logic [7:0] status;
+    logic [3:0] nibble;
+    int first;
+    int second;
+    int cut;
+    for (int slot = 0; slot < 64; slot++) begin
+      geometry[slot] = random64();
+      xfer[slot] = geometry[slot];
+    end
+    spi_write_burst(ctx(3, 0), 64);
+    spi_write(REG_CHAN_AIDING, (64'd1 << 54) - 64'd1);
+    for (int j = 0; j < 40; j++) begin
+      cut = 9 + j;
+      first = $urandom_range(0, 61);
+      second = (first + 2 + $urandom_range(0, 59)) % 63;
+      if (j % 2 == 0)
+        spi_write(REG_COMMIT, 64'd1);
+      spi_begin();
+      spi_header(CMD_READ, ctx(3, first));
+      status = '0;
+      words = '{default: '0};
+      for (int clock = 9; clock <= cut; clock++) begin
+        spi_clock(4'h0, 1'b0, nibble);
+        if (clock == 23)
+          status[7:4] = nibble;
+        else if (clock == 24)
+          status[3:0] = nibble;
+        else if (clock >= 25)
+          words[(clock - 25) / 16][4 * (15 - (clock - 25) % 16) +: 4] = nibble;
+      end
+      spi_end();
+      if (cut >= 24) begin
+        checks++;
+        if (status !== STATUS_TAKEN)
+          fail($sformatf("read cut after clock %0d: status %02h", cut, status));
+      end
+      if (cut >= 40)
+        check64($sformatf("read cut after clock %0d, word 0", cut), words[0], geometry[first]);
+      spi_read_burst(ctx(3, second), 2);
+      checks++;
+      if (xfer_status !== STATUS_TAKEN)
+        fail($sformatf("read after a read cut at clock %0d: status %02h", cut, xfer_status));
+      check64($sformatf("read after a read cut at clock %0d, word 0", cut), xfer[0], geometry[second]);
+      check64($sformatf("read after a read cut at clock %0d, word 1", cut), xfer[1], geometry[second + 1]);
+    end
+  endtask
+
+  // Posted writes to the context memory, with a reload holding its port in every other try, each
+  // burst read back at once: a read returns the writes that came before it.
+  task automatic sweep_write_read();
+    logic [63:0] values [4];
+    int slot;
+    int count;
+    for (int j = 0; j < 24; j++) begin
+      slot = $urandom_range(0, 60);
+      count = 1 + j % 4;
+      if (j % 2 == 0)
+        spi_write(REG_COMMIT, 64'd1);
+      for (int w = 0; w < count; w++) begin
+        values[w] = random64();
+        xfer[w] = values[w];
+      end
+      spi_write_burst(ctx(3, slot), count);
+      spi_read_burst(ctx(3, slot), count);
+      checks++;
+      if (xfer_status !== STATUS_TAKEN)
+        fail($sformatf("read after a write of %0d words: status %02h", count, xfer_status));
+      for (int w = 0; w < count; w++)
+        check64($sformatf("read at once after a write of %0d words, word %0d", count, w), xfer[w], values[w]);
+    end
   endtask
 
   // FE_RESET reaching the front end at each core cycle around a word's hand-over
@@ -1166,7 +1321,7 @@ module tb_wabash_corr;
 
   task automatic test_reset_sweep();
     chip_reset(100.0);
-    read_check(REG_ID, CHIP_ID, '1, "first read");
+    check_id("first read");
     check_restart(0, "first block", fe_mark, fe_mark + 8);
     $display("%s: rst_n across a write's crossing", now_text());
     sweep_rst_write();
@@ -1174,6 +1329,12 @@ module tb_wabash_corr;
     sweep_rst_fe_word();
     $display("%s: rst_n across a read", now_text());
     sweep_rst_read();
+    $display("%s: rst_n inside a chip-select window", now_text());
+    sweep_rst_in_window();
+    $display("%s: chip select high across a read", now_text());
+    sweep_cs_read();
+    $display("%s: reads at once after writes", now_text());
+    sweep_write_read();
     $display("%s: front-end reset across a front-end word", now_text());
     sweep_fe_reset_word();
     $display("%s: core reset end against a write", now_text());
@@ -1182,6 +1343,111 @@ module tb_wabash_corr;
     sweep_core_end_read();
     $display("%s: core reset across a front-end word", now_text());
     sweep_core_fe_word();
+  endtask
+
+  // Random host traffic with passes and reloads running
+
+  localparam int POOL = 5 * 64;
+  logic [63:0] shadow [POOL];
+
+  // Words that no chip activity writes: geometry, context words of slots that never run,
+  // predictions, history words past the fifth and accumulator tap 3
+  function automatic logic [23:0] pool_address(input int index);
+    int k;
+    k = index % 64;
+    case (index / 64)
+      0: return ctx(3, k);
+      1: return ctx(k % 3, RUNNING_SLOTS + k % (64 - RUNNING_SLOTS));
+      2: return REGION_PRED | 24'(600 + k);
+      3: return REGION_HIST | 24'(((5 + k / 22) << 6) | (k % 22 + 40));
+      default: return REGION_ACC | 24'(((k % 2) << 8) | ((k / 2) << 2) | 3);
+    endcase
+  endfunction
+
+  // geometry and predictions are contiguous and take bursts
+  function automatic bit pool_contiguous(input int index, input int count);
+    return (index / 64 == 0 || index / 64 == 2) && (index % 64) + count <= 64;
+  endfunction
+
+  // A burst write, cut `cut_clocks` into one more word when that is not 0
+  task automatic pool_write(input int index, input int count, input int cut_clocks);
+    for (int w = 0; w < count; w++)
+      xfer[w] = random64();
+    spi_begin();
+    spi_header(CMD_WRITE, pool_address(index));
+    for (int w = 0; w < count; w++)
+      spi_send_word(xfer[w]);
+    if (cut_clocks > 0)
+      spi_send_word(random64(), cut_clocks);
+    spi_end();
+    for (int w = 0; w < count; w++)
+      shadow[index + w] = xfer[w];
+  endtask
+
+  // A burst read, cut `cut_clocks` into one more word when that is not 0
+  task automatic pool_read(input int index, input int count, input int cut_clocks);
+    logic [63:0] words [4];
+    logic [7:0] status;
+    logic [3:0] nibble;
+    status = '0;
+    spi_begin();
+    spi_header(CMD_READ, pool_address(index));
+    for (int clock = 9; clock <= 24 + 16 * count + cut_clocks; clock++) begin
+      spi_clock(4'h0, 1'b0, nibble);
+      if (clock == 23)
+        status[7:4] = nibble;
+      else if (clock == 24)
+        status[3:0] = nibble;
+      else if (clock >= 25 && clock <= 24 + 16 * count)
+        words[(clock - 25) / 16][4 * (15 - (clock - 25) % 16) +: 4] = nibble;
+    end
+    spi_end();
+    checks++;
+    if (status !== STATUS_TAKEN)
+      fail($sformatf("read of %06h: status %02h", pool_address(index), status));
+    for (int w = 0; w < count; w++)
+      check64($sformatf("read of %06h, word %0d of %0d", pool_address(index), w, count), words[w],
+              shadow[index + w]);
+  endtask
+
+  task automatic test_host();
+    int index;
+    int count;
+    chip_reset(100.0);
+    check_id("first read");
+    check_restart(0, "first block", fe_mark, fe_mark + 8);
+    random_traffic();
+    spi_write(REG_CHAN_AIDING, RUNNING_MASK);
+    for (int base = 0; base < POOL; base += 64) begin
+      for (int w = 0; w < 64; w++)
+        shadow[base + w] = random64();
+      if (pool_contiguous(base, 64)) begin
+        for (int w = 0; w < 64; w++)
+          xfer[w] = shadow[base + w];
+        spi_write_burst(pool_address(base), 64);
+      end else begin
+        for (int w = 0; w < 64; w++)
+          spi_write(pool_address(base + w), shadow[base + w]);
+      end
+    end
+    for (int step = 0; step < 400; step++) begin
+      index = $urandom_range(0, POOL - 1);
+      count = $urandom_range(1, 4);
+      if (!pool_contiguous(index, count))
+        count = 1;
+      case ($urandom_range(0, 9))
+        0, 1: pool_write(index, count, 0);
+        2: pool_write(index, count, $urandom_range(1, 15));
+        3, 4, 5: pool_read(index, count, 0);
+        6: pool_read(index, count, $urandom_range(1, 15));
+        7: spi_write(REG_COMMIT, 64'd1);
+        8: random_pause(3000);
+        default: begin
+          pool_write(index, count, 0);
+          pool_read(index, count, 0);
+        end
+      endcase
+    end
   endtask
 
   // Time base, pps and ins_mark
@@ -1207,7 +1473,7 @@ module tb_wabash_corr;
     real rise_time;
     real cycles;
     chip_reset(200.0);
-    read_check(REG_ID, CHIP_ID, '1, "first read");
+    check_id("first read");
     check_restart(0, "first block", fe_mark, fe_mark + 8);
     spi_write(REG_IRQ_ENABLE, 64'h4);
     spi_write(REG_PPS_TIME, {15'd0, 17'd105899, 32'd1});
@@ -1316,6 +1582,10 @@ module tb_wabash_corr;
       "reset_sweep": begin
         void'($urandom(seed));
         test_reset_sweep();
+      end
+      "host": begin
+        void'($urandom(seed));
+        test_host();
       end
       "time": begin
         test_time();
