@@ -46,6 +46,14 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in and the four chains stitched by location after the first global placement"
 
+# Synthesis joins each lane's pipeline valid and tick registers with registers that equal them from
+# reset on, so the phase accumulators' next states agree with the RTL only on reachable states. The
+# project's equivalence check proves the synthesized and the placed netlists equal to the RTL from
+# reset (tools/tools.mk, eqcheck-synth and eqcheck-place).
+[[retimed]]
+registers = ["u_core.gen_lane*.u_lane.carrier_phase*", "u_core.gen_lane*.u_lane.code_phase*", "u_core.gen_lane*.u_lane.tick_b", "u_core.gen_lane*.u_lane.valid_b"]
+reason = "synthesis joins registers that equal each other from reset on; proved by the project's equivalence check"
+
 [power]
 workload = "test=workload"
 
@@ -58,6 +66,12 @@ driver = "sg13g2_IOPadOut30mA"
 name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 10000
+
+# The output pads drive the board's 10 pF, above their Liberty limits of 0.7 to 2.6 pF and 1.2 ns
+# but inside the range of their tables
+[[timing.macro_pin]]
+name = ["u_pad_irq/pad", "u_pad_pps/pad", "u_pad_scan_out0/pad", "u_pad_scan_out1/pad", "u_pad_scan_out2/pad", "u_pad_scan_out3/pad", "u_pad_spi_io0/pad", "u_pad_spi_io1/pad", "u_pad_spi_io2/pad", "u_pad_spi_io3/pad"]
+reason = "board load of 10 pF on the output pads, which their timing tables cover"
 
 # Shift mode: the tester's budgets on every pin at 40 ns
 [[timing.port]]
@@ -114,3 +128,8 @@ reason = "read word and its tag held until the SPI side acknowledges, taken afte
 scheme = "other"
 from = ["u_core.u_reset_ctrl.spi_release"]
 reason = "releases the SPI domain's reset only while spi_cs_n is high, when spi_sclk does not run, so no spi_sclk edge meets the release"
+
+# The kit deck's extra rules are left out, as a release leaves them out above 10,000 cells; on
+# this die they would take over an hour
+[decks]
+extra_rules = false
