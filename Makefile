@@ -12,11 +12,13 @@ include $(TOOLS_MK) tools/sim.mk
 
 SYNTH_NETLIST ?= build/synth/wabash_corr.v
 FUNC_SDC ?= constraints/func.sdc
+SHIFT_SDC ?= constraints/shift.sdc
 PNR_DIR := build/pnr
 
 export RESULTS_DIR := $(PNR_DIR)
 export NETLIST := $(SYNTH_NETLIST)
 export SDC_FILE := $(FUNC_SDC)
+export SHIFT_SDC
 
 # Each stage writes its database, a DEF and a log, and prints its run time.
 define run_stage
@@ -28,11 +30,15 @@ define run_stage
 	@test -f $(PNR_DIR)/$(2).odb
 endef
 
-.PHONY: floorplan pdn place picture check-floorplan check-floorplan-bad clean-pnr
+.PHONY: floorplan pdn place cts route final gds picture check-floorplan check-floorplan-bad \
+  clock-report clock-report-bad utilization gds-density clean-pnr
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 pdn: $(PNR_DIR)/2_pdn.odb
 place: $(PNR_DIR)/3_place.odb $(PNR_DIR)/place.png
+cts: $(PNR_DIR)/4_cts.odb
+route: $(PNR_DIR)/5_route.odb
+final: $(PNR_DIR)/6_final.odb
 picture: $(PNR_DIR)/place.png
 
 $(PNR_DIR)/1_floorplan.odb: $(SYNTH_NETLIST) flow/setup.tcl flow/floorplan.tcl flow/pads.tcl flow/scan_swap.tcl
@@ -43,6 +49,81 @@ $(PNR_DIR)/2_pdn.odb: $(PNR_DIR)/1_floorplan.odb flow/setup.tcl flow/pdn.tcl
 
 $(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_pdn.odb $(FUNC_SDC) flow/setup.tcl flow/place.tcl flow/scan_stitch.tcl
 	$(call run_stage,place,3_place)
+
+$(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/cts.tcl
+	$(call run_stage,cts,4_cts)
+
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/route.tcl
+	$(call run_stage,route,5_route)
+
+$(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/final.tcl
+	$(call run_stage,final,6_final)
+
+# GDS: the routed DEF with the cells' layout, the kit's seal ring, fill, and a picture
+GDS_DIR := build/gds
+GDS_STEPS := $(GDS_DIR)/steps
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+KIT_LAYOUT := PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout klayout -n sg13g2 -zz
+SRAM_MASTERS := RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+GDS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef \
+  $(addsuffix .lef,$(SRAM_MASTERS)))
+GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds \
+  $(addsuffix .gds,$(SRAM_MASTERS)))
+DIE_SIDE = $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(PNR_DIR)/6_final.def)
+
+gds: $(GDS_DIR)/wabash_corr.gds $(GDS_DIR)/wabash_corr.png
+
+$(GDS_DIR)/wabash_corr.gds: $(PNR_DIR)/6_final.odb flow/gds.py
+	@mkdir -p $(GDS_STEPS)
+	@start=$$(date +%s); \
+	klayout -zz -r flow/gds.py -rd step=merge -rd def_file=$(PNR_DIR)/6_final.def \
+	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" \
+	  -rd output=$(GDS_STEPS)/merged.gds > $(GDS_STEPS)/merge.log 2>&1 || { tail -5 $(GDS_STEPS)/merge.log; exit 1; }; \
+	$(KIT_LAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) \
+	  -rd input=$(GDS_STEPS)/merged.gds -rd output=$(GDS_STEPS)/sealed.gds > $(GDS_STEPS)/sealring.log 2>&1 \
+	  || { tail -5 $(GDS_STEPS)/sealring.log; exit 1; }; \
+	klayout -zz -r flow/gds.py -rd step=fill -rd gds_file=$(GDS_STEPS)/sealed.gds \
+	  -rd output=$(GDS_STEPS)/tiles.gds > $(GDS_STEPS)/tiles.log 2>&1 || { tail -5 $(GDS_STEPS)/tiles.log; exit 1; }; \
+	$(KIT_LAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(GDS_STEPS)/filled.gds -rd no_activ \
+	  $(GDS_STEPS)/tiles.gds > $(GDS_STEPS)/filler.log 2>&1 || { tail -5 $(GDS_STEPS)/filler.log; exit 1; }; \
+	test -s $(GDS_STEPS)/filled.gds && mv $(GDS_STEPS)/filled.gds $@; \
+	grep -h "^GDS:" $(GDS_STEPS)/*.log; \
+	echo "gds: $$(( $$(date +%s) - start )) s" | tee -a $(PNR_DIR)/logs/run_times.txt
+	@test -s $@
+
+$(GDS_DIR)/wabash_corr.png: $(GDS_DIR)/wabash_corr.gds flow/gds.py
+	klayout -zz -r flow/gds.py -rd step=picture -rd gds_file=$< -rd layer_file=$(PLATFORM_DIR)/sg13g2.lyp \
+	  -rd output=$@ > $(GDS_STEPS)/picture.log 2>&1 || { tail -5 $(GDS_STEPS)/picture.log; exit 1; }
+
+# Global densities of the GDS by the kit's deck
+gds-density: $(GDS_DIR)/wabash_corr.gds
+	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$< --topcell=wabash_corr \
+	  --density_only --density_thr=$(THREADS) --run_dir=$(GDS_DIR)/density > $(GDS_DIR)/density.log 2>&1
+	tail -5 $(GDS_DIR)/density.log
+
+# Utilization of the final layout: cells and macros over the core area
+PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
+UTILIZATION_DEF ?= $(PNR_DIR)/6_final.def
+utilization: $(UTILIZATION_DEF) scripts/utilization.py
+	python3 scripts/utilization.py --def $(UTILIZATION_DEF) --lef $(PLATFORM_LEF)/sg13g2_tech.lef \
+	  $(PLATFORM_LEF)/sg13g2_stdcell.lef $(PLATFORM_LEF)/sg13g2_io.lef $(PLATFORM_LEF)/bondpad_70x70.lef \
+	  $(addprefix $(PLATFORM_LEF)/,$(addsuffix .lef,RM_IHPSG13_1P_1024x64_c2_bm_bist \
+	  RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist))
+
+# Core clock insertion delay and skew against the specification's limits
+CLOCK_DB ?= $(PNR_DIR)/4_cts.odb
+CLOCK_WIRES ?= placement
+clock-report: $(CLOCK_DB) scripts/clock_report.tcl
+	CLOCK_DB=$(CLOCK_DB) CLOCK_WIRES=$(CLOCK_WIRES) $(PNR) scripts/clock_report.tcl 2>&1 \
+	  | grep -v '^\[INFO\|^read ' | tee $(PNR_DIR)/logs/clock_report.log
+
+# The same report must fail on the placed design, which has no tree yet.
+clock-report-bad: $(PNR_DIR)/3_place.odb scripts/clock_report.tcl
+	@mkdir -p $(PNR_DIR)/bad
+	! CLOCK_DB=$(PNR_DIR)/3_place.odb $(PNR) scripts/clock_report.tcl > $(PNR_DIR)/bad/clock_report.log 2>&1
+	grep -q "Clock report: FAIL" $(PNR_DIR)/bad/clock_report.log
+	@echo "clock-report-bad: the report failed on the design without a tree, as it must"
 
 # Picture from the DEF, drawn by the open tool's GUI without a display
 $(PNR_DIR)/place.png: $(PNR_DIR)/3_place.odb scripts/layout_picture.tcl
@@ -64,3 +145,6 @@ check-floorplan-bad: $(PNR_DIR)/3_place.odb
 
 clean-pnr:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(PNR_DIR)/*.png $(PNR_DIR)/logs $(PNR_DIR)/reports $(PNR_DIR)/bad
+
+include ci.mk
+include tools/dft.mk

@@ -1,0 +1,165 @@
+# GDS steps in the layout tool's batch mode: klayout -zz -r flow/gds.py -rd step=STEP ...
+#   merge:   -rd def_file= -rd lef_files= -rd gds_files= -rd tech_file= -rd output=
+#   fill:    -rd gds_file= -rd output=
+#   picture: -rd gds_file= -rd layer_file= -rd output=
+# Lists are separated by spaces.
+
+import os
+import sys
+
+import klayout.db as db
+
+
+def fail(message):
+    print(f"GDS: FAIL, {message}")
+    sys.exit(1)
+
+
+def merge():
+    """Stream the routed DEF with the cells' own layout in place of their abstracts."""
+    technology = db.Technology()
+    technology.load(tech_file)
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.lef_files = [os.path.abspath(path) for path in lef_files.split()]
+    config.read_lef_with_def = False
+    # The map file is named relative to the technology file, which lies outside this folder.
+    config.map_file = os.path.join(os.path.dirname(tech_file), config.map_file)
+
+    # Every macro takes its cell from the GDS libraries, never from its LEF geometry.
+    libraries = []
+    for path in gds_files.split():
+        library = db.Layout()
+        library.read(path)
+        libraries.append(library)
+    config.macro_layouts = libraries
+    config.macro_resolution_mode = 2
+
+    layout = db.Layout()
+    layout.read(def_file, options)
+    top = layout.top_cell()
+
+    # A cell left empty means a master without layout.
+    used = set()
+    for instance in top.each_inst():
+        used.add(instance.cell.name)
+    empty = sorted(name for name in used if layout.cell(name).bbox().empty())
+    if empty:
+        fail(f"cells without layout: {', '.join(empty)}")
+
+    # Pin shapes on datatype 16 would be missed by the decks, which read pins on datatype 2.
+    stray = [info for info in (layout.get_info(index) for index in layout.layer_indexes())
+             if info.datatype == 16]
+    if stray:
+        fail(f"pin shapes on datatype 16: {stray}")
+
+    layout.write(output)
+    print(f"GDS: {output}, top cell {top.name}, {len(used)} masters, "
+          f"{top.bbox().width() * layout.dbu:.1f} x {top.bbox().height() * layout.dbu:.1f} um")
+
+
+def fill():
+    """Activ and GatPoly tiles outside every cell, and Metal2 to Metal5 bars wherever the
+    wires leave room, inside the seal ring.
+
+    The kit's fill, run after this step, tops up every metal, but its 1 um squares need about
+    2 um between wires, which left the logic at 13 % to 20 % of Metal2 to Metal5 against the
+    25 % that each 800 um window needs. Its Activ and GatPoly fill works on the flat chip and takes far
+    too long at this size."""
+    layout = db.Layout()
+    layout.read(gds_file)
+    top = layout.top_cell()
+    um = int(round(1 / layout.dbu))
+
+    def box(x1, y1, x2, y2):
+        return db.Box(int(round(x1 * um)), int(round(y1 * um)), int(round(x2 * um)), int(round(y2 * um)))
+
+    def pattern(name, shapes):
+        cell = layout.create_cell(name)
+        for (layer, datatype), corners in shapes:
+            cell.shapes(layout.layer(layer, datatype)).insert(box(*corners))
+        return cell
+
+    # Inside the seal ring's inner edge (36.4 um from the die edge), with room to spare
+    if layout.cell("sealring") is None:
+        fail("no seal ring in the layout")
+    inner = db.Region(top.bbox().enlarged(-40 * um, -40 * um))
+
+    # Cells, macros and pads with their wells and implants: every instance but vias
+    cells = db.Region()
+    blocks = db.Region()
+    for instance in top.each_inst():
+        name = instance.cell.name
+        if name.startswith("VIA") or name == "sealring":
+            continue
+        cells.insert(instance.bbox())
+        if not name.startswith("sg13g2_") or name.startswith("sg13g2_IOPad") or name.startswith("sg13g2_Filler") \
+                or name.startswith("sg13g2_Corner"):
+            blocks.insert(instance.bbox())
+    cells.merge()
+    blocks.merge()
+
+    # A 7 x 5 um tile: a 3.4 um Activ square and a 1.4 um GatPoly bar 1.1 um beside it
+    # (AFil.c, GFil.d), with 1.6 um to the next tile's shapes. Cells stay 1.5 um away (AFil.d,
+    # GFil.e: 1.0 and 1.1 um from their wells).
+    front = pattern("wabash_fill_activ", [((1, 22), (0, 0, 3.4, 3.4)), ((5, 22), (4.5, 0, 5.9, 3.4))])
+    top.fill_region(inner - cells.sized(int(1.5 * um)), front.cell_index(), box(0, 0, 7, 5), db.Point(0, 0))
+    tiles = {front.name: front}
+
+    # Metal2 to Metal5: 0.6 um bars along each layer's routing direction, 0.5 um apart and at
+    # least 0.45 um from the layer's wires and cell shapes (MFil.c asks 0.42 um), so that they
+    # fit between wires three free tracks apart. Macros and pads, dense already, are left out.
+    for layer, upright in ((10, True), (30, False), (50, True), (67, False)):
+        metal = db.Region()
+        for datatype in (0, 2):
+            index = layout.find_layer(layer, datatype)
+            if index is None:
+                continue
+            shapes = top.begin_shapes_rec(index)
+            for pattern_name in ("RM_IHPSG13_*", "sg13g2_IOPad*", "sg13g2_Filler*", "sg13g2_Corner", "bondpad_*"):
+                shapes.unselect_cells(pattern_name)
+            metal.insert(shapes)
+        metal.merge()
+        # Long bars first, then short ones in what is left
+        room = inner - blocks.sized(int(1 * um)) - metal.sized(int(0.2 * um))
+        for length in (2.6, 1.0):
+            size = (0.6, length) if upright else (length, 0.6)
+            bar = pattern(f"wabash_fill_metal_{layer}_{length}", [((layer, 22), (0.25, 0.25, 0.25 + size[0], 0.25 + size[1]))])
+            left = db.Region()
+            top.fill_region(room, bar.cell_index(), box(0, 0, size[0] + 0.5, size[1] + 0.5), None, left)
+            room = left
+            tiles[bar.name] = bar
+
+    counts = {name: 0 for name in tiles}
+    for instance in top.each_inst():
+        if instance.cell.name in counts:
+            counts[instance.cell.name] += instance.na * instance.nb if instance.is_regular_array() else 1
+    layout.write(output)
+    print(f"GDS: {output}, fill tiles {counts}")
+
+
+def picture():
+    """A small picture of the whole chip, fill left out."""
+    import klayout.lay as lay
+
+    view = lay.LayoutView()
+    view.set_config("text-visible", "false")
+    view.set_config("background-color", "#ffffff")
+    view.load_layout(gds_file)
+    view.max_hier()
+    view.load_layer_props(layer_file)
+    properties = view.begin_layers()
+    while not properties.at_end():
+        node = properties.current()
+        if node.source_datatype in (22, 23, 4):
+            node.visible = False
+        properties.next()
+    view.zoom_fit()
+    view.save_image(output, 1000, 1000)
+    print(f"GDS: picture {output}")
+
+
+steps = {"merge": merge, "fill": fill, "picture": picture}
+if "step" not in globals() or step not in steps:
+    fail(f"unknown step; give -rd step= one of {', '.join(steps)}")
+steps[step]()
