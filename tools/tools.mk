@@ -76,3 +76,10 @@ eqcheck-synth:
 # The placed netlist of the layout flow, with its scan chains stitched
 eqcheck-place:
 	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eqcheck EQ_NETLIST=build/pnr/3_place.v
+
+# The four tools on the path, checked before CI starts
+.PHONY: tools-check
+tools-check:
+	@for tool in $(GATESYN) laypnr $(EQCHECK) poppy; do \
+	  command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+	done
