@@ -5,7 +5,7 @@ SIGNOFF_CONFIG := signoff/wabash_corr.toml
 
 .PHONY: ci ci-model ci-function ci-flow ci-constraints-bad ci-equivalence ci-early ci-floorplan
 
-ci: ci-model ci-function ci-flow ci-constraints-bad ci-equivalence ci-early ci-floorplan
+ci: tools-check ci-model ci-function ci-flow ci-constraints-bad ci-equivalence ci-early ci-floorplan
 	@echo "ci: 7 passed, 0 failed"
 
 # Reference model self-test, and the committed cases equal to what the generator writes now
