@@ -44,3 +44,12 @@ what it found and what changed after it.
      - not routed
      - not routed
      - 1,035,598
+   * - `signoff-1 <2026-12-23-signoff-1.rst>`_
+     - ``96f58e6``, 6 lanes
+     - routed, GDS, whole sign-off
+     - +0.548
+     - 0
+     - +0.065
+     - 0 after detailed routing
+     - 53 (fill and density)
+     - 1,090,099
