@@ -66,7 +66,8 @@
       "+test=reset_min +seed=2",
       "+test=reset_sweep",
       "+test=host",
-      "+test=time"
+      "+test=time",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/interface.rst",

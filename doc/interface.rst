@@ -155,6 +155,17 @@ shift mode (``test_mode`` = 1, ``scan_en`` = 1) ``clk`` runs at 40 ns and clocks
 the synchronizers are bypassed and ``rst_n`` resets every flop directly. In operation both test pins
 are 0.
 
+In test mode with ``scan_en`` at 0, as in the capture cycles of a scan test, the chip works on
+``clk`` alone and ignores ``spi_sclk`` and ``fe_clk``. The SPI port samples ``spi_io`` on the rising
+edges of ``clk`` and changes its outputs on the falling edges, and the front end samples ``fe_i`` and
+``fe_q`` on the rising edges of ``clk``. Because ``rst_n`` then takes the place of ``spi_cs_n`` high
+as the reset of the SPI bit counter and command state, each transaction follows its own ``rst_n``
+pulse. ``spi_cs_n`` falls before ``rst_n`` rises, ``rst_n`` rises while ``clk`` is high, and clock 1
+is the next rising edge of ``clk``. The pulse clears every register and restarts the front end, and
+the SRAM contents stay. With ``clk`` at 40 ns a read of up to four words returns its data with status
+0xA5, and a write has taken effect 16 ``clk`` periods after its last clock. The front end fills side
+0 from its first sample after ``rst_n``, as after a chip reset in operation.
+
 Front end
 ---------
 

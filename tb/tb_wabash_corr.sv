@@ -21,6 +21,7 @@ module tb_wabash_corr;
 
   localparam real FE_PERIOD = 61.09;
   localparam real SPI_PERIOD = 40.0;
+  localparam real SHIFT_PERIOD = 40.0;
   localparam real FE_INPUT_DELAY = 5.0;
 
   localparam logic [7:0] CMD_WRITE = 8'h02;
@@ -127,12 +128,20 @@ module tb_wabash_corr;
   int          checks = 0;
   bit          finished = 1'b0;
 
+  // The test mode run sets clk to the shift period, whatever +period_ns says, and holds fe_clk
+  // and spi_sclk still: clk clocks the SPI port and the front end
+  bit          clocks_on_clk = 1'b0;
+
   // Clocks
 
   initial begin
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
     void'($value$plusargs("period_ns=%f", clk_period));
+    if ($test$plusargs("test=test_mode")) begin
+      clocks_on_clk = 1'b1;
+      clk_period = SHIFT_PERIOD;
+    end
     forever #(clk_period / 2.0) clk = ~clk;
   end
 
@@ -143,6 +152,8 @@ module tb_wabash_corr;
     while (fe_phase >= FE_PERIOD)
       fe_phase -= FE_PERIOD;
     #(fe_phase);
+    if (clocks_on_clk)
+      wait (1'b0);
     forever #(FE_PERIOD / 2.0) fe_clk = ~fe_clk;
   end
 
@@ -236,6 +247,16 @@ module tb_wabash_corr;
     end
   end
 
+  // test mode: the front end samples on clk
+  task automatic drive_samples_on_clk();
+    forever begin
+      @(posedge clk);
+      fe_edges++;
+      #(FE_INPUT_DELAY);
+      drive_sample(fe_edges);
+    end
+  endtask
+
   function automatic logic [63:0] driven_word(input longint first);
     logic [63:0] word;
     for (int k = 0; k < 16; k++)
@@ -262,13 +283,14 @@ module tb_wabash_corr;
   endtask
 
   // One clock: data changes 5 ns after the falling edge, both sides sample on the rising edge.
+  // In test mode spi_sclk stays low and the clock is clk, whose edges these delays follow.
   task automatic spi_clock(input logic [3:0] out_nibble, input bit drive, output logic [3:0] in_nibble);
     #5.0;
     host_oe = drive;
     host_io = out_nibble;
     #15.0;
     in_nibble = spi_io;
-    spi_sclk = 1'b1;
+    spi_sclk = !clocks_on_clk;
     spi_last_rise = $realtime;
     #20.0;
     spi_sclk = 1'b0;
@@ -1562,6 +1584,93 @@ module tb_wabash_corr;
     disable fork;
   endtask
 
+  // Test mode with scan_en at 0: spi_sclk and fe_clk stand still and clk, at the shift period,
+  // clocks the SPI port and the front end
+
+  // In test mode rst_n, not chip select, clears the SPI transaction state: a transaction starts
+  // with chip select low as rst_n rises, 10 ns before a falling edge of clk.
+  task automatic test_mode_begin();
+    if (cs_free_time > $realtime)
+      #(cs_free_time - $realtime);
+    @(negedge clk);
+    spi_cs_n = 1'b0;
+    rst_n = 1'b0;
+    #(3.0 * SHIFT_PERIOD - 10.0);
+    rst_n = 1'b1;
+    fe_mark = fe_edges;
+    #10.0;
+  endtask
+
+  task automatic test_mode_read(input logic [23:0] address, input int count);
+    test_mode_begin();
+    spi_header(CMD_READ, address);
+    spi_dummy(xfer_status);
+    for (int w = 0; w < count; w++)
+      spi_receive_word(xfer[w]);
+    spi_end();
+    checks++;
+    if (xfer_status !== STATUS_TAKEN)
+      fail($sformatf("test mode: read of %06h, status %02h", address, xfer_status));
+  endtask
+
+  // the words are in xfer; the writes have taken effect 16 clocks after the last
+  task automatic test_mode_write(input logic [23:0] address, input int count);
+    test_mode_begin();
+    spi_header(CMD_WRITE, address);
+    for (int w = 0; w < count; w++)
+      spi_send_word(xfer[w]);
+    spi_end();
+    #(16.0 * SHIFT_PERIOD);
+  endtask
+
+  task automatic test_test_mode();
+    logic [63:0] values [4];
+    longint mark;
+    longint origin;
+    int match_count;
+    test_mode = 1'b1;
+    fork
+      drive_samples_on_clk();
+    join_none
+    #(4.0 * SHIFT_PERIOD);
+    test_mode_read(REG_ID, 1);
+    check64("test mode: ID", xfer[0], CHIP_ID);
+
+    for (int w = 0; w < 4; w++) begin
+      values[w] = random64();
+      xfer[w] = values[w];
+    end
+    test_mode_write(ctx(3, 20), 4);
+    test_mode_read(ctx(3, 20), 4);
+    for (int w = 0; w < 4; w++)
+      check64($sformatf("test mode: geometry of slot %0d, written on clk", 20 + w), xfer[w], values[w]);
+
+    // Words 8 to 11 of side 0 hold samples captured on clk since the last rst_n. The next
+    // rst_n restarts the front end at word 0, so the read gets them before they are written again.
+    mark = fe_mark;
+    wait_edges_from(mark + 16 * 12 + 8);
+    test_mode_read(REGION_SB | 24'd8, 4);
+    match_count = 0;
+    origin = -1;
+    for (longint d = (mark > 4 ? mark - 4 : 0); d <= mark + 8; d++) begin
+      bit agree;
+      agree = 1'b1;
+      for (int w = 0; w < 4; w++)
+        if (xfer[w] !== driven_word(d + 16 * (8 + w)))
+          agree = 1'b0;
+      if (agree) begin
+        match_count++;
+        origin = d;
+      end
+    end
+    checks++;
+    if (match_count != 1)
+      fail($sformatf("test mode: side 0 words 8 to 11 match the samples driven on clk at %0d places near edge %0d",
+                     match_count, mark));
+    else
+      $display("%s: test mode: block origin %0d edges after the rst_n mark", now_text(), origin - mark);
+  endtask
+
   // Run selection
 
   initial begin
@@ -1589,6 +1698,10 @@ module tb_wabash_corr;
       end
       "time": begin
         test_time();
+      end
+      "test_mode": begin
+        void'($urandom(seed));
+        test_test_mode();
       end
       default: begin
         fail({"unknown test ", test_name});
