@@ -14,9 +14,10 @@ ci-model:
 	python3 model/make_cases.py
 	git diff --exit-code --stat -- tests/cases
 
-# Sign-off of the sources: lock, design.json, every bench run, mutants
+# Sign-off of the sources: lock, design.json, every bench run, coverage (from the RTL freeze on),
+# mutants
 ci-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(CI_DIR)/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 # Synthesis through global placement and legalization. The place stage stops on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
@@ -42,3 +43,23 @@ ci-early: ci-flow
 ci-floorplan: ci-flow
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
+
+# Whole sign-off, outside CI: the flow from the RTL to GDS, the sign-off command on every check,
+# mode and corner, and the project's own scripts. Every step runs, and the target fails if any did.
+SIGNOFF_OUT := build/signoff/wabash_corr
+STRAP_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
+  sg13g2_io.lef bondpad_70x70.lef RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
+  RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
+
+.PHONY: signoff
+signoff: gds
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	$(MAKE) scan-shift DFT_NETLIST=$(PNR_DIR)/6_final.v || status=1; \
+	$(MAKE) xprop || status=1; \
+	$(MAKE) clock-report || status=1; \
+	$(MAKE) utilization || status=1; \
+	python3 scripts/strap_current.py --def $(PNR_DIR)/6_final.def --lef $(STRAP_LEFS) \
+	  --current $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv || status=1; \
+	echo "signoff: own scripts and sign-off done, status $$status"; \
+	exit $$status
