@@ -53,3 +53,12 @@ what it found and what changed after it.
      - 0 after detailed routing
      - 53 (fill and density)
      - 1,090,099
+   * - `signoff-2 <2026-12-23-signoff-2.rst>`_
+     - ``979dca1``, 6 lanes
+     - routed, GDS, whole sign-off
+     - +0.548
+     - 0
+     - +0.065
+     - 0 after detailed routing
+     - 22 (fill and density)
+     - 1,090,099
