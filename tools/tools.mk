@@ -50,8 +50,8 @@ EQ_NETLIST ?= $(SYNTH_NETLIST)
 EQ_NAME ?= $(basename $(notdir $(EQ_NETLIST)))
 EQ_DIR = build/eq/$(EQ_NAME)
 
-.PHONY: eqcheck eqcheck-synth eqcheck-place
-eqcheck: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/eqcheck_ports.py
+.PHONY: equivalence equivalence-synth equivalence-place
+equivalence: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/eqcheck_ports.py
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/golden $(EQ_DIR)/candidate $(EQ_DIR)/hints
 	python3 tools/eqcheck_ports.py --top wabash_corr --split spi_io --wire-pad u_pad_scan_en \
@@ -70,12 +70,12 @@ eqcheck: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/eqcheck_ports.py
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	tail -1 $(EQ_DIR)/run.log
 
-eqcheck-synth:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eqcheck EQ_NETLIST=$(SYNTH_NETLIST)
+equivalence-synth:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equivalence EQ_NETLIST=$(SYNTH_NETLIST)
 
 # The placed netlist of the layout flow, with its scan chains stitched
-eqcheck-place:
-	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) eqcheck EQ_NETLIST=build/pnr/3_place.v
+equivalence-place:
+	$(MAKE) -f $(firstword $(MAKEFILE_LIST)) equivalence EQ_NETLIST=build/pnr/3_place.v
 
 # The four tools on the path, checked before CI starts
 .PHONY: tools-check
