@@ -35,7 +35,7 @@ ci-constraints-bad: ci-flow
 	@echo "ci-constraints-bad: the check failed on the bad constraint, as it must"
 
 ci-equivalence: ci-flow
-	$(MAKE) eqcheck-place
+	$(MAKE) equivalence-place
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out $(CI_DIR)/early

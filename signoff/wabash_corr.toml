@@ -49,7 +49,7 @@ reason = "scan flops are swapped in and the four chains stitched by location aft
 # Synthesis joins each lane's pipeline valid and tick registers with registers that equal them from
 # reset on, so the phase accumulators' next states agree with the RTL only on reachable states. The
 # project's equivalence check proves the synthesized and the placed netlists equal to the RTL from
-# reset (tools/tools.mk, eqcheck-synth and eqcheck-place).
+# reset (make equivalence-synth and equivalence-place).
 [[retimed]]
 registers = ["u_core.gen_lane*.u_lane.carrier_phase*", "u_core.gen_lane*.u_lane.code_phase*", "u_core.gen_lane*.u_lane.tick_b", "u_core.gen_lane*.u_lane.valid_b"]
 reason = "synthesis joins registers that equal each other from reset on; proved by the project's equivalence check"
