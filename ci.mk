@@ -63,3 +63,8 @@ signoff: gds
 	  --current $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv || status=1; \
 	echo "signoff: own scripts and sign-off done, status $$status"; \
 	exit $$status
+
+# Pad list and bond diagram of the package, from the routed DEF
+.PHONY: pad-list
+pad-list: $(PNR_DIR)/6_final.def scripts/pad_list.py
+	python3 scripts/pad_list.py --def $(PNR_DIR)/6_final.def --out doc/pad_list.rst
