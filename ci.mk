@@ -68,3 +68,15 @@ signoff: gds
 .PHONY: pad-list
 pad-list: $(PNR_DIR)/6_final.def scripts/pad_list.py
 	python3 scripts/pad_list.py --def $(PNR_DIR)/6_final.def --out doc/pad_list.rst
+
+# Hand-off views of the routed chip: abstract LEF, netlist, SPEF, SDC and a timing model for
+# each corner, the slow session first because it writes the SPEF that the others read
+VIEWS_DIR := build/views
+.PHONY: views
+views: $(PNR_DIR)/6_final.odb flow/views.tcl
+	mkdir -p $(VIEWS_DIR)
+	for corner in slow typ fast; do \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
+	    || { tail -5 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	done
+	ls -l $(VIEWS_DIR)
