@@ -54,3 +54,14 @@ constraints give the host. Each miss stands in ``signoff/pending`` with its figu
 The clock figures differ from ``make clock-report`` (2.087 and 0.375 ns), which measures from the
 clock pad's pin without derates. With the 5% early and late derates the skew is over the
 specification's 0.6 ns, and ``signoff/pending`` lists it.
+
+A third whole run with ``--record`` on the same layout wrote ``runs/signoff.csv``. It ended with
+27 checks passed, drc and electrical open as listed, and record failing only because its pending
+row then had nothing under it, so the row was removed:
+
+.. code-block:: text
+
+   OPEN  drc          3 of 8 items passed, 1214 s
+   PASS  lvs          26 of 26 items passed, 1550 s
+   FAIL  record       fail pending/*: nothing fails under the pending row wabash_corr:record
+   SIGNOFF FAIL wabash_corr (not signed off): 27 passed; failed: record; open: drc, electrical

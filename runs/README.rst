@@ -62,3 +62,12 @@ what it found and what changed after it.
      - 0 after detailed routing
      - 22 (fill and density)
      - 1,090,099
+   * - signoff-3 (recorded)
+     - ``7d9ad51`` configuration, same layout as signoff-2
+     - routed, GDS, whole sign-off with ``--record``
+     - +0.548
+     - 0
+     - +0.065
+     - 0 after detailed routing
+     - 22 (fill and density)
+     - 1,090,099
