@@ -60,10 +60,11 @@ puts "Clock tree: [dict size $clock_nets] clock nets, none over 8 loads"
 
 # Early SRAM clocks
 # Each SRAM clock leads the registers that take its read data, which gives the read path more
-# time and eases hold at its inputs (0.85 ns to 1.05 ns of hold at the slow corner). The
-# SRAM's own leaf buffer is moved to a tree net that arrives about one buffer earlier, near the
-# macro pin and with room for one more load, and never behind a clock gate.
-set sram_lead 0.25
+# time and eases hold at its inputs (0.85 ns to 1.05 ns of hold at the slow corner). Where the
+# tree clocks an SRAM later, its own leaf buffer is moved to a tree net that arrives earlier,
+# near the macro pin and never behind a clock gate. The lead stays small because the 5% derates widen
+# the skew by about 0.2 ns over a 2 ns tree, and all of it must stay within 0.6 ns.
+set sram_lead 0.08
 set sram_reach 600.0
 
 proc driver_pin {net} {
@@ -145,39 +146,62 @@ foreach sram [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] {
     set first [expr {min($first, [arrival $register])}]
   }
   set before [arrival $clock_pin]
+  if {$before < $first - 0.02} {
+    puts [format "Clock tree: %s clock %.3f ns, first read register %.3f ns, leaf kept" \
+      [get_full_name $sram] $before $first]
+    continue
+  }
   set leaf_delay [expr {$before - [arrival [driver_pin $leaf_net]]}]
   set wanted [expr {$first - $sram_lead - $leaf_delay}]
 
-  # Nearest net whose driver meets the wanted arrival within 100 ps; 1 ps counts as 2 um
+  # Tree nets near the leaf whose drivers arrive up to 250 ps ahead of the wanted time, with
+  # room for one more load. The nearest fifteen are tried, and the one that brings the clock
+  # closest to the wanted lead, never after the first read register nor twice the lead ahead
+  # of it, is kept; each 100 um of wire counts as 20 ps off the lead, since long leaf wires
+  # move most once extracted.
   lassign [location $leaf] leaf_x leaf_y
-  set best ""
-  set best_score 1e30
+  set candidates {}
   foreach net $tree_nets {
     if {[get_full_name $net] eq [get_full_name $leaf_net]} {
       continue
     }
-    set driver [driver_pin $net]
-    set miss [expr {abs([arrival $driver] - $wanted)}]
-    if {$miss > 0.1 || [llength [get_pins -of_objects $net -filter "direction==input"]] >= 8} {
+    set ahead [expr {$wanted - [arrival [driver_pin $net]]}]
+    if {$ahead < -0.05 || $ahead > 0.25 || [llength [get_pins -of_objects $net -filter "direction==input"]] >= 8} {
       continue
     }
-    lassign [location [get_cells -of_objects $driver]] x y
+    lassign [location [get_cells -of_objects [driver_pin $net]]] x y
     set distance [expr {abs($x - $leaf_x) + abs($y - $leaf_y)}]
-    set score [expr {$distance + 2000 * $miss}]
-    if {$distance < $sram_reach && $score < $best_score} {
-      set best $net
-      set best_score $score
-      set best_distance $distance
+    if {$distance < $sram_reach} {
+      lappend candidates [list $distance $net]
     }
   }
-  if {$best eq ""} {
-    error "Clock tree: no tree net near [get_full_name $sram] arrives at [format %.3f $wanted] ns"
+  set best ""
+  set best_miss 1e30
+  foreach candidate [lrange [lsort -real -index 0 $candidates] 0 14] {
+    lassign $candidate distance net
+    disconnect_pin $leaf_net $leaf_input
+    connect_pin $net $leaf_input
+    estimate_parasitics -placement
+    set after [arrival $clock_pin]
+    set miss [expr {abs($after - ($first - $sram_lead)) + 0.0002 * $distance}]
+    if {$after < $first - 0.02 && $after > $first - 2 * $sram_lead && $miss < $best_miss} {
+      set best $candidate
+      set best_miss $miss
+    }
+    disconnect_pin $net $leaf_input
+    connect_pin $leaf_net $leaf_input
   }
+  if {$best eq ""} {
+    estimate_parasitics -placement
+    puts "Clock tree: WARNING, [get_full_name $sram] keeps its leaf; no tree net near it leads its read registers"
+    continue
+  }
+  lassign $best distance net
   disconnect_pin $leaf_net $leaf_input
-  connect_pin $best $leaf_input
+  connect_pin $net $leaf_input
   estimate_parasitics -placement
   puts [format "Clock tree: %s clock %.3f ns, now %.3f ns, first read register %.3f ns, leaf on %s (%.0f um)" \
-    [get_full_name $sram] $before [arrival $clock_pin] $first [get_full_name $best] $best_distance]
+    [get_full_name $sram] $before [arrival $clock_pin] $first [get_full_name $net] $distance]
 }
 
 puts "Clock tree: built and adjusted after [expr {[clock seconds] - $stage_start}] s"

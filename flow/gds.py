@@ -80,10 +80,19 @@ def fill():
             cell.shapes(layout.layer(layer, datatype)).insert(box(*corners))
         return cell
 
-    # Inside the seal ring's inner edge (36.4 um from the die edge), with room to spare
-    if layout.cell("sealring") is None:
+    # Inside the seal ring (EdgeSeal, 39/0), whose corners are cut at 45 degrees, 5 um clear
+    # of every drawn layer of the ring
+    seal = layout.cell("sealring")
+    edge_seal = layout.find_layer(39, 0)
+    if seal is None or edge_seal is None:
         fail("no seal ring in the layout")
-    inner = db.Region(top.bbox().enlarged(-40 * um, -40 * um))
+    ring = db.Region()
+    for index in layout.layer_indexes():
+        if layout.get_info(index).datatype == 0:
+            ring.insert(seal.begin_shapes_rec(index))
+    inner = db.Region(seal.begin_shapes_rec(edge_seal)).holes() - ring.sized(5 * um)
+    if inner.is_empty():
+        fail("no room inside the seal ring")
 
     # Cells, macros and pads with their wells and implants: every instance but vias
     cells = db.Region()
@@ -120,20 +129,46 @@ def fill():
                 shapes.unselect_cells(pattern_name)
             metal.insert(shapes)
         metal.merge()
-        # Long bars first, then short ones in what is left
+        # Long bars as arrays first. Short bars then go into the rectangles of what is left,
+        # cut whichever way holds more of them.
         room = inner - blocks.sized(int(1 * um)) - metal.sized(int(0.2 * um))
-        for length in (2.6, 1.0):
-            size = (0.6, length) if upright else (length, 0.6)
-            bar = pattern(f"wabash_fill_metal_{layer}_{length}", [((layer, 22), (0.25, 0.25, 0.25 + size[0], 0.25 + size[1]))])
-            left = db.Region()
-            top.fill_region(room, bar.cell_index(), box(0, 0, size[0] + 0.5, size[1] + 0.5), None, left)
-            room = left
-            tiles[bar.name] = bar
+        width, long, short = 0.6, 2.6, 1.0
+        size = (width, long) if upright else (long, width)
+        bar = pattern(f"wabash_fill_metal_{layer}", [((layer, 22), (0.25, 0.25, 0.25 + size[0], 0.25 + size[1]))])
+        top.fill_region(room, bar.cell_index(), box(0, 0, size[0] + 0.5, size[1] + 0.5), None)
+        tiles[bar.name] = bar
+
+        room -= db.Region(top.begin_shapes_rec(layout.layer(layer, 22))).sized(int(0.25 * um))
+        step_x, step_y = (int((width + 0.5) * um), int((short + 0.5) * um)) if upright \
+            else (int((short + 0.5) * um), int((width + 0.5) * um))
+        best = []
+        for orientation in (db.Polygon.PO_horizontal, db.Polygon.PO_vertical):
+            places = []
+            for piece in room.decompose_convex(orientation).each():
+                polygon = piece.polygon
+                if polygon is None or not polygon.is_box():
+                    continue
+                rectangle = polygon.bbox()
+                for column in range(rectangle.width() // step_x):
+                    for row in range(rectangle.height() // step_y):
+                        places.append((rectangle.left + column * step_x, rectangle.bottom + row * step_y))
+            if len(places) > len(best):
+                best = places
+        shorts = layout.create_cell(f"wabash_fill_metal_{layer}_short")
+        target = shorts.shapes(layout.layer(layer, 22))
+        margin = int(0.25 * um)
+        for x, y in best:
+            target.insert(db.Box(x + margin, y + margin, x + step_x - margin, y + step_y - margin))
+        top.insert(db.CellInstArray(shorts.cell_index(), db.Trans()))
+        tiles[shorts.name] = shorts
 
     counts = {name: 0 for name in tiles}
     for instance in top.each_inst():
         if instance.cell.name in counts:
             counts[instance.cell.name] += instance.na * instance.nb if instance.is_regular_array() else 1
+    for name, cell in tiles.items():
+        if name.endswith("_short"):
+            counts[name] = sum(cell.shapes(index).size() for index in layout.layer_indexes())
     layout.write(output)
     print(f"GDS: {output}, fill tiles {counts}")
 
