@@ -46,11 +46,16 @@ if {$pad_loads > 8} {
 # constraints model with a driving cell, stays out of the insertion delay.
 set pad_pin [get_pins u_pad_clk/pad]
 set origin [get_property $pad_pin arrival_max_rise]
-if {$origin eq "" || ![string is double -strict $origin]} {
-  fail "no arrival at u_pad_clk/pad"
+set origin_early [get_property $pad_pin arrival_min_rise]
+foreach value [list $origin $origin_early] {
+  if {$value eq "" || ![string is double -strict $value]} {
+    fail "no arrival at u_pad_clk/pad"
+  }
 }
 
-# Late arrival of the rising edge at every sink, derates included
+# Late and early arrivals of the rising edge at every sink, derates included. The insertion
+# delay is the latest late arrival; the skew runs from the earliest early arrival to it, as
+# on-chip variation would have it.
 # Pins that only this clock reaches; the muxed domains are left to their own clocks.
 set sinks {}
 foreach pin [all_registers -clock $clock_name -clock_pins] {
@@ -63,6 +68,7 @@ if {[llength $sinks] == 0} {
 }
 set latest -1e30
 set earliest 1e30
+set earliest_early 1e30
 set srams {}
 foreach pin $sinks {
   set arrival [get_property $pin arrival_max_rise]
@@ -70,6 +76,15 @@ foreach pin $sinks {
     fail "no arrival at [get_full_name $pin]"
   }
   set arrival [expr {$arrival - $origin}]
+  set early [get_property $pin arrival_min_rise]
+  if {$early eq "" || ![string is double -strict $early] || abs($early) > 1e6} {
+    fail "no early arrival at [get_full_name $pin]"
+  }
+  set early [expr {$early - $origin_early}]
+  if {$early < $earliest_early} {
+    set earliest_early $early
+    set earliest_early_pin [get_full_name $pin]
+  }
   set arrival_at([get_full_name $pin]) $arrival
   if {$arrival > $latest} {
     set latest $arrival
@@ -87,12 +102,13 @@ foreach pin $sinks {
 if {[llength $srams] != $sram_count} {
   fail "[llength $srams] SRAM clock pins on $clock_name, expected $sram_count"
 }
-set skew [expr {$latest - $earliest}]
+set skew [expr {$latest - $earliest_early}]
 
 puts [format "Clock report: %s, slow corner, %s wires, %d sinks, from the pad pin (%.3f ns after the port)" \
   $clock_name $wires [llength $sinks] $origin]
 puts [format "  latest   %6.3f ns at %s" $latest $latest_pin]
-puts [format "  earliest %6.3f ns at %s" $earliest $earliest_pin]
+puts [format "  earliest %6.3f ns at %s, early %6.3f ns at %s" $earliest $earliest_pin \
+  $earliest_early $earliest_early_pin]
 
 # Each SRAM against the registers that take its read data, at most a few gates behind its pins
 proc read_registers {instance depth} {
