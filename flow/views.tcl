@@ -1,7 +1,6 @@
 # Hand-off views of the routed chip. Each session loads one corner (VIEW_CORNER: slow, typ or
 # fast), so that its timing model keeps that corner's own delays; the slow session also writes the
-# abstract LEF, the netlist and the SPEF.
-set_thread_count 4
+# abstract LEF, the netlist, the SPEF and the hand-off SDC.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set views $::env(VIEWS_DIR)
@@ -19,9 +18,32 @@ foreach master {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 }
 
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_sdc $::env(SDC_FILE)
 source $platform/setRC.tcl
 
+# Constraints of the timing model
+# write_timing_model adds the driving cell of the clock port to every arc, so the model is
+# written from a run-time copy of the SDC without its set_driving_cell lines. A continued
+# set_driving_cell line would leave half a command behind, so it stops the run.
+set sdc_file [open $::env(SDC_FILE)]
+set sdc_lines [split [read $sdc_file] "\n"]
+close $sdc_file
+set driving_cell_lines [lsearch -all -inline -regexp $sdc_lines {^\s*set_driving_cell\s}]
+if {[lsearch -regexp $driving_cell_lines {\\\s*$}] >= 0} {
+  error "views: a set_driving_cell line in $::env(SDC_FILE) continues on the next line"
+}
+set model_lines [lsearch -all -inline -not -regexp $sdc_lines {^\s*set_driving_cell\s}]
+set model_sdc $views/func_model.sdc
+set model_file [open $model_sdc w]
+puts -nonewline $model_file [join $model_lines "\n"]
+close $model_file
+
+# The routed tree is timed, as the flow does once it is built
+set ::clock_tree_built 1
+read_sdc $model_sdc
+
+# The platform's extraction rules hold one RC model (index 0), so every corner reads the same
+# extraction at nominal RC. The kit's separate min, nom and max rule set comes from another
+# extractor, and its nominal gives 2.4 times this model's capacitance on this layout.
 if {$corner eq "slow"} {
   write_abstract_lef $views/wabash_corr.lef
   write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler*} $views/wabash_corr.v
