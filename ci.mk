@@ -3,10 +3,10 @@
 CI_DIR := build/ci
 SIGNOFF_CONFIG := signoff/wabash_corr.toml
 
-.PHONY: ci ci-model ci-function ci-flow ci-constraints-bad ci-equivalence ci-early ci-floorplan
+.PHONY: ci ci-model ci-function ci-flow ci-constraints-bad ci-equivalence ci-early ci-floorplan ci-ports
 
-ci: tools-check ci-model ci-function ci-flow ci-constraints-bad ci-equivalence ci-early ci-floorplan
-	@echo "ci: 7 passed, 0 failed"
+ci: tools-check ci-model ci-function ci-flow ci-constraints-bad ci-equivalence ci-early ci-floorplan ci-ports
+	@echo "ci: 8 passed, 0 failed"
 
 # Reference model self-test, and the committed cases equal to what the generator writes now
 ci-model:
@@ -44,6 +44,8 @@ ci-floorplan: ci-flow
 	$(MAKE) check-floorplan
 	$(MAKE) check-floorplan-bad
 
+ci-ports: port-drive port-drive-bad
+
 # Whole sign-off, outside CI: the flow from the RTL to GDS, the sign-off command on every check,
 # mode and corner, and the project's own scripts. Every step runs, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/wabash_corr
@@ -57,12 +59,31 @@ signoff: gds
 	signoff run $(SIGNOFF_CONFIG) || status=1; \
 	$(MAKE) scan-shift DFT_NETLIST=$(PNR_DIR)/6_final.v || status=1; \
 	$(MAKE) xprop || status=1; \
-	$(MAKE) clock-report || status=1; \
+	$(MAKE) clock-report CLOCK_DB=$(PNR_DIR)/6_final.odb CLOCK_WIRES=extracted || status=1; \
+	$(MAKE) port-drive || status=1; \
+	$(MAKE) check-views || status=1; \
 	$(MAKE) utilization || status=1; \
 	python3 scripts/strap_current.py --def $(PNR_DIR)/6_final.def --lef $(STRAP_LEFS) \
 	  --current $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv || status=1; \
 	echo "signoff: own scripts and sign-off done, status $$status"; \
 	exit $$status
+
+# Board drive of the bidirectional SPI pins against the pad views' tables, at every corner. It
+# stands in for sign-off's capacitance item on these ports (signoff/pending).
+IO_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
+IO_LIBS := $(addprefix $(IO_LIB_DIR)/sg13g2_io_,slow_1p08V_3p0V_125C.lib typ_1p2V_3p3V_25C.lib fast_1p32V_3p6V_m40C.lib)
+SPI_PADS := $(foreach bit,0 1 2 3,spi_io[$(bit)]=sg13g2_IOPadInOut30mA)
+.PHONY: port-drive port-drive-bad
+port-drive: scripts/port_drive.py $(FUNC_SDC)
+	python3 scripts/port_drive.py --sdc $(FUNC_SDC) --lib $(IO_LIBS) --port $(SPI_PADS)
+
+# The same check must fail on a board load beyond the driver's tables
+port-drive-bad: scripts/port_drive.py $(FUNC_SDC)
+	@mkdir -p $(PNR_DIR)/bad
+	! python3 scripts/port_drive.py --sdc $(FUNC_SDC) --lib $(IO_LIBS) --port $(SPI_PADS) --extra-load 25 \
+	  > $(PNR_DIR)/bad/port_drive.log 2>&1
+	grep -q "FAIL, load beyond the driver's tables" $(PNR_DIR)/bad/port_drive.log
+	@echo "port-drive-bad: the check failed on a 35 pF board, as it must"
 
 # Pad list and bond diagram of the package, from the routed DEF
 .PHONY: pad-list
@@ -73,10 +94,33 @@ pad-list: $(PNR_DIR)/6_final.def scripts/pad_list.py
 # each corner, the slow session first because it writes the SPEF that the others read
 VIEWS_DIR := build/views
 .PHONY: views
-views: $(PNR_DIR)/6_final.odb flow/views.tcl
+views: $(PNR_DIR)/6_final.odb flow/views.tcl $(FUNC_SDC)
 	mkdir -p $(VIEWS_DIR)
 	for corner in slow typ fast; do \
 	  VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
 	    || { tail -5 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done
 	ls -l $(VIEWS_DIR)
+
+# Hand-off views held against the routed layout
+.PHONY: check-views check-views-bad
+check-views: views
+	python3 scripts/check_views.py --def $(PNR_DIR)/6_final.def --kit-lef $(PLATFORM_LEF) \
+	  --views $(VIEWS_DIR) --sdc $(FUNC_SDC)
+
+# The same check must fail on views with the pin irq taken out of the LEF and the fast and slow
+# models swapped
+VIEWS_BAD := build/views_work/bad
+check-views-bad: views
+	rm -rf $(VIEWS_BAD)
+	mkdir -p $(VIEWS_BAD)
+	cp -s $(abspath $(VIEWS_DIR))/* $(VIEWS_BAD)/
+	rm $(VIEWS_BAD)/wabash_corr.lef $(VIEWS_BAD)/wabash_corr_fast.lib $(VIEWS_BAD)/wabash_corr_slow.lib
+	sed '/^  PIN irq$$/,/^  END irq$$/d' $(VIEWS_DIR)/wabash_corr.lef > $(VIEWS_BAD)/wabash_corr.lef
+	cp $(VIEWS_DIR)/wabash_corr_fast.lib $(VIEWS_BAD)/wabash_corr_slow.lib
+	cp $(VIEWS_DIR)/wabash_corr_slow.lib $(VIEWS_BAD)/wabash_corr_fast.lib
+	! python3 scripts/check_views.py --def $(PNR_DIR)/6_final.def --kit-lef $(PLATFORM_LEF) \
+	  --views $(VIEWS_BAD) --sdc $(FUNC_SDC) > $(VIEWS_BAD)/check.log 2>&1
+	grep -q "^FAIL LEF pins: 29 in the LEF, 30 in the DEF; missing 1: irq$$" $(VIEWS_BAD)/check.log
+	grep -q "^FAIL delays, slews and minimum periods ordered fast < typ < slow: 0 of" $(VIEWS_BAD)/check.log
+	@echo "check-views-bad: the check failed on the missing pin and the swapped models, as it must"
