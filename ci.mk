@@ -63,10 +63,33 @@ signoff: gds
 	$(MAKE) port-drive || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) utilization || status=1; \
-	python3 scripts/strap_current.py --def $(PNR_DIR)/6_final.def --lef $(STRAP_LEFS) \
-	  --current $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv || status=1; \
+	$(MAKE) strap-current || status=1; \
 	echo "signoff: own scripts and sign-off done, status $$status"; \
 	exit $$status
+
+# Strap current and utilization must fail on bad inputs: currents twenty times those of the IR
+# run, and a routed DEF with one cell of a master that no LEF defines
+.PHONY: strap-current strap-current-bad utilization-bad
+strap-current:
+	python3 scripts/strap_current.py --def $(PNR_DIR)/6_final.def --lef $(STRAP_LEFS) \
+	  --current $(SIGNOFF_OUT)/ir/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv
+
+strap-current-bad:
+	@mkdir -p $(PNR_DIR)/bad
+	awk -F, -v OFS=, 'NR == 1 {print; next} {$$7 = $$7 * 20; print}' $(SIGNOFF_OUT)/ir/VDD.current.csv \
+	  > $(PNR_DIR)/bad/VDD.current.csv
+	! python3 scripts/strap_current.py --def $(PNR_DIR)/6_final.def --lef $(STRAP_LEFS) \
+	  --current $(PNR_DIR)/bad/VDD.current.csv $(SIGNOFF_OUT)/ir/VSS.current.csv > $(PNR_DIR)/bad/strap_current.log 2>&1
+	grep -q "^strap current: FAIL worst J/Jmax" $(PNR_DIR)/bad/strap_current.log
+	@echo "strap-current-bad: the check failed on twenty times the current, as it must"
+
+utilization-bad: $(PNR_DIR)/6_final.def scripts/utilization.py
+	@mkdir -p $(PNR_DIR)/bad
+	sed '0,/ sg13g2_buf_1 / s// no_such_master /' $(PNR_DIR)/6_final.def > $(PNR_DIR)/bad/6_final_unknown.def
+	! $(MAKE) --no-print-directory utilization UTILIZATION_DEF=$(PNR_DIR)/bad/6_final_unknown.def \
+	  > $(PNR_DIR)/bad/utilization.log 2>&1
+	grep -q "Utilization: FAIL, no LEF size for no_such_master" $(PNR_DIR)/bad/utilization.log
+	@echo "utilization-bad: the script failed on an unknown master, as it must"
 
 # Board drive of the bidirectional SPI pins against the pad views' tables, at every corner. It
 # stands in for sign-off's capacitance item on these ports (signoff/pending).
