@@ -3,7 +3,9 @@ Runs
 
 One row for each run that decided something. Timing is at the slow corner (1.08 V, 125 C) in the
 ``func`` mode with 5% derates; before the clock tree the clocks are ideal. Each run's record says
-what it found and what changed after it.
+what it found and what changed after it. ``layout.png`` is the GDS picture of ``make gds`` on the
+layout of signoff-4, scaled by ``make runs/layout.png``; ``place.png`` is the placement picture that
+``make picture`` draws, committed with the first run records.
 
 .. list-table::
    :header-rows: 1
@@ -71,3 +73,12 @@ what it found and what changed after it.
      - 0 after detailed routing
      - 22 (fill and density)
      - 1,090,099
+   * - `signoff-4 <2026-12-23-signoff-4.rst>`_
+     - ``7f61a20``, layout stages of ``d867a1b``
+     - ``make signoff`` from a clean checkout: GDS, whole sign-off and the project's scripts
+     - +0.548
+     - 0
+     - +0.063
+     - 0 after detailed routing
+     - 0
+     - 1,092,164
