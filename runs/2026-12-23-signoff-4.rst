@@ -94,3 +94,12 @@ the core and the six SRAMs. Sign-off's ``clock_skew_ns`` figure, which it holds 
 larger. Its cause was not traced in full: in the shift mode ``clk`` also reaches the SPI flops
 through the test clock mux, and their port-register arrival there reads 2.563 ns against a mean of
 2.042 ns (``clocks`` check), which is about what the figure's 0.692 ns needs.
+
+The clock report prints the pad pin's arrival, 2.145 ns after the port with extracted wires against
+0.297 ns with placement estimates. The extraction gives the ``clk`` port's net 1.62 pF of wire, the
+bond pad's metal included, and the SDC's driving cell (``sg13g2_buf_4``) then gives the pad pin a
+3.87 ns edge, beyond the 3.5 ns of the pad's input tables, so the pad's own delay is extrapolated.
+Insertion delay counts from the pad pin and includes that delay, so the figure errs on the long
+side; skew is not affected, since every sink shares the pad. Sign-off's mean arrival from the port,
+2.04 ns, suggests that its extraction does not load the port with the bond pad's metal; that was
+not traced.
