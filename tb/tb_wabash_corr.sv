@@ -1582,6 +1582,64 @@ module tb_wabash_corr;
       end
     join_any
     disable fork;
+
+    check_core_reset_length();
+  endtask
+
+  // The core reset lasts 64 cycles. irq falls on the edge that starts it and the cycle count is 0
+  // in the first cycle after it, so a stamp gives the edge that ended it: the stamp holds the count
+  // of the cycle before the third edge after the one at which the first synchronizer stage took
+  // the mark.
+  task automatic check_core_reset_length();
+    logic [63:0] data;
+    real fall_time;
+    real mark_time;
+    longint edges;
+    longint length;
+    int refused;
+    spi_write(REG_IRQ_ENABLE, 64'h4);
+    @(posedge clk);
+    #2.0;
+    ins_mark = 1'b1;
+    #200.0;
+    ins_mark = 1'b0;
+    #100.0;
+    checks++;
+    if (irq !== 1'b1) begin
+      fail("irq not raised by ins_mark before the core reset");
+      return;
+    end
+
+    fall_time = -1.0;
+    fork
+      begin
+        @(negedge irq);
+        fall_time = $realtime;
+      end
+    join_none
+    spi_write(REG_RESET, 64'd1);
+    wait_core_out_of_reset("core reset length", refused);
+    checks++;
+    if (fall_time < 0.0) begin
+      fail("irq did not fall at the core reset");
+      return;
+    end
+
+    @(posedge clk);
+    mark_time = $realtime;
+    #2.0;
+    ins_mark = 1'b1;
+    #200.0;
+    ins_mark = 1'b0;
+    read_value(REG_INS_STAMP, data);
+    check64("block of the stamp after the core reset", data[31:0], 64'd0);
+    edges = longint'($rtoi((mark_time - fall_time) / clk_period + 0.5));
+    length = edges + 3 - longint'(data[48:32]);
+    $display("%s: core reset of %0d cycles, from irq falling to the stamp's restart", now_text(), length);
+    checks++;
+    if (length != 64)
+      fail($sformatf("core reset held %0d cycles, expected 64 (stamp %0d, %0d edges after irq fell)",
+                     length, data[48:32], edges));
   endtask
 
   // Test mode with scan_en at 0: spi_sclk and fe_clk stand still and clk, at the shift period,

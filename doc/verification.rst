@@ -1,0 +1,213 @@
+Verification
+============
+
+The chip is verified at its pins by one self-checking testbench, ``tb/tb_wabash_corr.sv``. It
+drives the clocks, the front-end samples, ``rst_n``, ``ins_mark`` and a quad SPI host, and judges
+only what the pins show: SPI reads of registers and memories, their status bytes, ``irq``, ``pps``
+and the timing of these. It never looks inside the design. Expected values come from the
+specification (``interface.rst``) and the reference model, ``model/wabash_model.py``.
+
+Five runs play scripts from ``tests/cases``, which ``python3 model/make_cases.py`` writes from the
+model. A script holds the host's commands placed in time against the front-end samples, and every
+read carries the value that the model expects. The generator refuses a read whose value would
+depend on an order that the specification leaves free. The other runs build their traffic in the
+testbench and check it against rules of the specification, such as register reset values, memory
+contents that a reset must keep, or the length of a pulse.
+
+Runs
+----
+
+The runs are the bench plusargs of ``design.json``. Each ends with ``BENCH PASS`` or
+``BENCH FAIL``, and a watchdog ends a run that hangs. The wall times are those of the simulator
+(Verilator) in the mutant run described below, 13.8 s for all eleven against a budget of 40 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 9 9
+
+   * - Run
+     - What it checks
+     - Checks
+     - Time
+   * - ``workload``
+     - Two passes of 12 slots, every other one aided, a commit with the L1 scales in every block,
+       a bank swap after three blocks, and a reload of 54 aided slots. Contexts, history,
+       accumulators, valid flags and ``irq`` against the model. Prints the figures
+       ``pass_cycles`` (16,368) and ``reload_cycles`` (at most 120).
+     - 421
+     - 1.9 s
+   * - ``review``
+     - The cases of the design review: chip select half a clock after the last edge, a 256-word
+       context burst across a reload and a pass boundary, host writes against the lanes' stores,
+       a slot enabled in mid-interval, code epochs at the block edges, and a read of
+       ``ACC_OVERFLOW``.
+     - 675
+     - 1.5 s
+   * - ``context``
+     - Code Doppler across half chips, host writes and reads of a slot's context during its own
+       pass, sample word 1,023, taps and counts written out of range, and every slot enabled.
+     - 733
+     - 1.9 s
+   * - ``accum``
+     - Interval counting with ``RUN``, the finished bank and its valid flags read late in the next
+       interval, predictions on both parts, saturated history, and commits without aiding and in
+       overrun.
+     - 734
+     - 1.6 s
+   * - ``resets``
+     - Each reset alone in mid-traffic, each followed at once by an access: chip select high in a
+       transfer, ``FE_RESET`` and ``CORE_RESET`` during passes, ``rst_n`` in a write.
+     - 589
+     - 1.8 s
+   * - ``reset_min``, seeds 1 and 2
+     - Every reset at its minimum length, alone and together, in a random order from a random
+       start. Register reset values, memory words that no reset may touch, and the block phase of
+       the front end after each reset.
+     - 585
+     - 1.4 s
+   * - ``reset_sweep``
+     - ``rst_n`` swept across a write's crossing, a front-end word, a read and a chip-select window;
+       chip select raised at each clock of a read with reloads running; reads at once after posted
+       writes; ``FE_RESET`` and ``CORE_RESET`` across a front-end word; the core reset's end
+       against a write and against a read.
+     - 910
+     - 0.5 s
+   * - ``host``
+     - 400 random host accesses (bursts, cut words, commits, pauses) to words that no chip activity
+       writes, with passes and reloads running, each read checked against the host's own copy.
+     - 517
+     - 0.7 s
+   * - ``time``
+     - ``ins_mark`` stamps and their spacing, the rate of ``TIME_NOW``, ``pps`` at the largest
+       allowed offset and its 10,600-cycle width, ``PPS_ENABLE``, and the core reset's length of
+       64 cycles (below).
+     - 37
+     - 1.0 s
+   * - ``test_mode``
+     - Test mode with ``scan_en`` low: the SPI port and the front end on ``clk`` at 40 ns, an ID
+       read, a geometry write and read back, and samples captured on ``clk``.
+     - 9
+     - 0.0 s
+
+``make tb-run`` builds the bench and runs every run with its wall time. ``make tb-cases``
+regenerates ``tests/cases`` after the model's self-test.
+
+The core reset's length is seen at two pins. ``irq`` is held high by an enabled ``INS_MARK``, and
+falls on the clock edge at which the core reset starts. After the reset the cycle count is 0 in
+the first cycle, so a stamp of an ``ins_mark`` pulse that rises 2 ns after a known edge gives the
+edge at which the reset ended. The stamp holds the count of the cycle before the third edge after
+the one at which the first synchronizer stage takes the mark. The run requires 64 cycles between
+the two edges.
+
+Coverage and mutants
+--------------------
+
+Both are measured by the sign-off command on the RTL, with the same runs:
+
+.. code-block:: text
+
+   signoff run signoff/wabash_corr.toml --only bench,coverage,mutants
+
+Coverage counts the lines and branches (both arms of each ``if`` and ``?:``, each case item) that
+the runs reach together, each module once. The bar is 90% of each.
+
+A mutant inverts or sticks one bit of an operator, condition, constant or register, or drops a
+reset. The command draws 30 over all modules and 20 more in control logic, and a mutant is caught
+when some run fails or hangs. The bars are 85% of the first draw and 70% of the second. A mutant
+that a proof shows to change no output is replaced by another and counted as equivalent.
+
+Figures of the mutant run of 2026-12-23 (``-j 6``), configuration at commit ``dd1ea00``, working
+tree with the core reset check of the ``time`` run added to the testbench:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Bar
+   * - Lines
+     - 99.2% (1,317 of 1,327)
+     - 90%
+   * - Branches
+     - 98.6% (572 of 580)
+     - 90%
+   * - Mutants, all modules
+     - 26 of 30 caught (86.7%), one more proved equivalent and replaced
+     - 85%
+   * - Mutants, control logic
+     - 16 of 20 caught (80%)
+     - 70%
+
+The lines and branches not reached are listed in the run's ``coverage/uncovered.txt``. They are
+the second entry of the context port's store buffer, the port waiting in its drain and load phases
+for a slot that the host or a reload holds, a boundary that neither stores nor loads, the unused
+phase code, the sequencer waiting on a dump still in the chain, a block that completes while the
+passes are busy (an overrun), and the time base's cycle count at its maximum, which needs blocks to
+stop arriving for 1.2 ms.
+
+Surviving mutants
+-----------------
+
+Mutant 91 survived the earlier runs. With ``soft_count > 7'd0`` in place of ``soft_count > 7'd1``
+in ``reset_ctrl`` the core reset lasts 65 cycles. The ``time`` run now measures the reset at the
+pins and fails on it (65 cycles found, 64 expected). A copy of the RTL with that change, built
+under ``build/``, showed the failure before the mutant run did.
+
+The run above left these survivors. None of them changes what the pins show in an operation that
+the specification allows, so no pin-level test can catch them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 64
+
+   * - #
+     - Mutant
+     - Why it survives
+   * - 3
+     - ``spi_slave.sv:179``, ``request_tag`` stuck at 0
+     - The tag marks read words of an earlier read, so that a new read drops them. Such a word can
+       only leave the core before the synchronized chip select ends the burst, within 3 cycles of
+       ``spi_cs_n`` rising, because the end of a burst clears the read queue and a new burst starts
+       only with the next read request. Chip select stays high for at least one ``spi_sclk``
+       period, so the word reaches the SPI side by the next transaction's third clock. The status
+       is not yet decided then, and the word is dropped as stale without the tag.
+   * - 5
+     - ``clock_gate.sv:8``, lane 0's clock gate test enable stuck at 1
+     - Lane 0's clock runs in every cycle. Every register of the lane has its own load condition,
+       and the pipeline is empty when the gate closes, so the extra clock edges load only the
+       wipeoff and code registers of a sample that no valid flag carries on. The gate saves power
+       and nothing else.
+   * - 15
+     - ``sram_1024x64.sv:16``, ``u_sb1`` read enable high during writes
+     - The macro then also drives the written word on its outputs. The sample buffer registers the
+       outputs in every cycle but uses the register only in the cycle after it took a read's data,
+       and a write cannot come between a read and that capture on a single port.
+   * - 30
+     - ``host_interface.sv:197``, the request acknowledged even when it is not taken
+     - The difference is a write that arrives while the four-word write queue is full. A write word
+       takes 16 SPI clocks (68 core cycles at 25 MHz) and every memory owner grants a host access
+       within 32 cycles, so the queue never fills at the specified clocks. In test mode
+       the port runs on ``clk`` at 40 ns, but each transaction follows its own ``rst_n`` pulse,
+       which stops the passes and reloads, so the owners answer at once.
+   * - 93
+     - ``context_port.sv:312``, the load base taken in every idle cycle
+     - The load base is used only after the port leaves its idle phase, which it leaves only on
+       ``boundary_start``, when both versions take the same value. An earlier mutant run proved it
+       equivalent. In this run the proof did not end within its time.
+   * - 94
+     - ``accumulation_unit.sv:335``, the history address loaded in every cycle but step 2
+     - The history address then follows the dump's channel while the macro is idle. It already
+       holds the dump's address at step 2, because the channel and ``ms_start`` do not change
+       during a dump, and a host access loads it as before. The macro sees the same address in
+       every enabled cycle.
+   * - 102
+     - ``block_sequencer.sv:68``, ``pass`` not reset
+     - The sequencer sets ``pass`` to 0 when it leaves its idle state, and ``pass`` is not used
+       while it is idle, so the reset value is never read.
+   * - 106
+     - ``corr_lane.sv:51``, lane 0's clock enable stuck at 1
+     - The same as mutant 5: the lane's clock runs in every cycle, which changes its power only.
+
+A white-box assertion would not be legitimate for any of these. Mutants 3, 15, 30, 93, 94 and
+102 change redundant logic whose behaviour the specification does not state, and mutants 5 and 106
+change only power. The testbench also must not reach inside the design.
