@@ -80,3 +80,9 @@ max = 16368
 [[goal]]
 figure = "bench_reload_cycles"
 max = 120
+
+# Outline at RTL freeze: 53% starting utilization gives a core of 2,012.6 x 2,014.7 um and,
+# with the pad ring, a die of 2,741 x 2,741 um
+[[goal]]
+figure = "die_area_um2"
+max = 7513100
