@@ -431,6 +431,50 @@ host then has one interval to read the finished bank, ``{~live, slot, tap}``. Bl
 the interval only while ``RUN`` is 1, and a block with no enabled slot counts too. With ``RUN`` at 0
 the lanes still run and the dumps are still added, but the banks do not swap.
 
+Saturation and overflow flags
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Integrations of up to 1 s (1,000 blocks) can carry a strong signal past the 32-bit range of a
+coherent sum, so the late change makes every add of a dump saturate instead of wrapping and gives
+each slot a sticky overflow flag. The change sits in the accumulation unit and is built as an ECO
+on the frozen chip. The frozen chip added modulo 2^32, as the paragraph above says, and its
+``ACC_OVERFLOW`` read 0 and ignored writes.
+
+Each of the six words that a dump adds (I and Q of the early, prompt and late taps) is computed
+exactly, as ``old + sum`` with ``sum`` from the formula above, and written clamped to the range of a
+32-bit two's complement value:
+
+.. code-block:: text
+
+   exact = old + sum                       old: the word read from u_acc, sum: 22 bits
+   new   = 2^31 - 1   if exact > 2^31 - 1
+           -2^31      if exact < -2^31
+           exact      otherwise
+
+A word that has reached a bound stays there while further dumps push it the same way, and moves
+off it by exactly ``sum`` when a dump pushes it back. A dump sets its slot's flag if any of its
+six words was clamped, that is, if the exact result lay outside the range; a result exactly on a
+bound sets nothing. The first dump of a slot in an interval writes its sums in place of the old
+words, and a sum is at most 16,368 x 9 in size, so that dump never clamps and never sets the flag.
+Sums written by the host into the live bank count as old words for the slot's next dump, so the
+host can preset a word near a bound.
+
+``ACC_OVERFLOW`` (0x22) holds the flags, bit ``s`` for slot ``s``. Bits from ``6 * LANES`` to 63
+read 0. The register is write-1-to-clear: a write clears each flag whose bit is 1 and leaves the
+others. A flag is sticky. It stays set across further dumps, across bank swaps and while ``RUN``
+is 0, until the host clears it. It is cleared by ``rst_n`` and by ``RESET.CORE_RESET``, and the
+front-end reset leaves it. The flags take no part in the interrupt: the host reads
+``ACC_OVERFLOW`` with the finished bank after each ``INTERVAL_DONE``, and ``IRQ_STATUS``,
+``IRQ_ENABLE`` and ``irq`` are as in the frozen chip.
+
+A dump updates its slot's flag in the cycles that it writes the slot's three words, and the unit
+takes a host access only between dumps, so a clear and a set never fall in the same cycle. Should
+they meet, the set wins. A clear therefore acts on the flags as they stand after every dump that
+was granted before it. A host that reads ``ACC_OVERFLOW`` and then writes back the value it read
+clears only the flags that it saw. A flag that was already set when read, and is set again by a
+dump between the read and the clear, is cleared with it and shows again at the slot's next
+clamped dump.
+
 Time base
 ~~~~~~~~~
 
@@ -580,8 +624,9 @@ ignore writes. Fields not listed read 0.
      - 0 live bank, 47:16 intervals completed
    * - 0x22
      - ``ACC_OVERFLOW``
-     - RO
-     - reserved for per-slot overflow flags, reads 0
+     - W1C
+     - 63:0, an overflow flag per slot (frozen chip: RO, reads 0; see Saturation and overflow
+       flags)
    * - 0x23
      - ``ACC_CONFIG``
      - RW
@@ -639,6 +684,10 @@ Requests that meet
    * - Host read of ``u_acc`` against a bank swap
      - The finished bank does not change until the next swap, one interval later. A read of the live
        bank returns the sums so far; each read-modify-write is atomic.
+   * - Host clear of ``ACC_OVERFLOW`` against a dump that clamps a word of the same slot
+     - The unit serves the host between dumps, so the clear acts after the dump's set if it was
+       granted after the dump, and the set stays if the clear came first. A set and a clear in
+       the same cycle would leave the flag set.
    * - Host write to ``u_pred`` against an accumulation read
      - Port order: a dump uses the old or the new prediction word. Order free; write a bit epoch's
        predictions at least one block before its first dump.
