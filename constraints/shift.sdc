@@ -25,9 +25,24 @@ set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 
 # Board and tester
-set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
+# The tester takes the board's place while shifting. The same cells stand for its channels, so both
+# modes see the same pad edges.
+# Each port net carries about 1.8 pF of pad and bond pad metal at the slow corner. Of the buffers that
+# the port rules allow (drive 8 at most), only sg13g2_buf_8 has tables that reach that load.
+# The oscillator, the front end and the host drive the three clocks. sg13g2_buf_8 gives the clock
+# pads an edge of about 2.1 ns at the slow corner, well inside their 3.5 ns tables.
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk fe_clk spi_sclk}]
+# The front end's sample outputs, modeled like its clock output
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {fe_i[*] fe_q[*]}]
 # The host drives the SPI data lines into the same 10 pF through its own pads
 set_driving_cell -lib_cell sg13g2_IOPadOut30mA -pin pad [get_ports {spi_io[*]}]
+# The host's chip select has no set_load, so at the fast corner its 1.6 pF lies below the tables of
+# the host's pad, which start at 2 pF. A buffer models it.
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports spi_cs_n]
+# The tester's channels on the scan and test pins
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {test_mode scan_en scan_in[*]}]
+# The board's reset supervisor and the INS's time-mark output
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {rst_n ins_mark}]
 set_load 10.0 [all_outputs]
 set_max_fanout 8 [current_design]
 
