@@ -60,6 +60,7 @@ signoff: gds
 	$(MAKE) scan-shift DFT_NETLIST=$(PNR_DIR)/6_final.v || status=1; \
 	$(MAKE) xprop || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(PNR_DIR)/6_final.odb CLOCK_WIRES=extracted || status=1; \
+	$(MAKE) port-nets || status=1; \
 	$(MAKE) port-drive || status=1; \
 	$(MAKE) check-views || status=1; \
 	$(MAKE) utilization || status=1; \
@@ -91,37 +92,60 @@ utilization-bad: $(PNR_DIR)/6_final.def scripts/utilization.py
 	grep -q "Utilization: FAIL, no LEF size for no_such_master" $(PNR_DIR)/bad/utilization.log
 	@echo "utilization-bad: the script failed on an unknown master, as it must"
 
-# Board drive of the bidirectional SPI pins against the pad views' tables, at every corner. It
-# stands in for sign-off's capacitance item on these ports (signoff/pending).
-IO_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_io/lib
-IO_LIBS := $(addprefix $(IO_LIB_DIR)/sg13g2_io_,slow_1p08V_3p0V_125C.lib typ_1p2V_3p3V_25C.lib fast_1p32V_3p6V_m40C.lib)
-SPI_PADS := $(foreach bit,0 1 2 3,spi_io[$(bit)]=sg13g2_IOPadInOut30mA)
-.PHONY: port-drive port-drive-bad
-port-drive: scripts/port_drive.py $(FUNC_SDC)
-	python3 scripts/port_drive.py --sdc $(FUNC_SDC) --lib $(IO_LIBS) --port $(SPI_PADS)
+# Board drive of every port at every corner, against the tables of the board's driver cells and of
+# the pads. The port nets' capacitance comes from signoff/port_nets.csv, so the check runs without a
+# layout. It stands in for sign-off's capacitance item on spi_io (signoff/pending).
+KIT_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref
+PORT_NETS := signoff/port_nets.csv
+PORT_DRIVE_DIR := build/drive
+STDCELL_LIB = $(KIT_LIB_DIR)/sg13g2_stdcell/lib/sg13g2_stdcell_$(1).lib
+PAD_LIB = $(KIT_LIB_DIR)/sg13g2_io/lib/sg13g2_io_$(1).lib
+PORT_CORNERS := \
+  slow_1p08V_125C=$(call STDCELL_LIB,slow_1p08V_125C),$(call PAD_LIB,slow_1p08V_3p0V_125C) \
+  typ_1p20V_25C=$(call STDCELL_LIB,typ_1p20V_25C),$(call PAD_LIB,typ_1p2V_3p3V_25C) \
+  fast_1p32V_m40C=$(call STDCELL_LIB,fast_1p32V_m40C),$(call PAD_LIB,fast_1p32V_3p6V_m40C)
+PORT_DRIVE := python3 scripts/port_drive.py --nets $(PORT_NETS) --corner $(PORT_CORNERS)
+.PHONY: port-nets port-drive port-drive-bad
+port-drive: scripts/port_drive.py $(FUNC_SDC) $(SHIFT_SDC) $(PORT_NETS) $(SIGNOFF_CONFIG)
+	$(PORT_DRIVE) --sdc $(FUNC_SDC) $(SHIFT_SDC) --config $(SIGNOFF_CONFIG) --pending signoff/pending
 
-# The same check must fail on a board load beyond the driver's tables
-port-drive-bad: scripts/port_drive.py $(FUNC_SDC)
-	@mkdir -p $(PNR_DIR)/bad
-	! python3 scripts/port_drive.py --sdc $(FUNC_SDC) --lib $(IO_LIBS) --port $(SPI_PADS) --extra-load 25 \
-	  > $(PNR_DIR)/bad/port_drive.log 2>&1
-	grep -q "FAIL, load beyond the driver's tables" $(PNR_DIR)/bad/port_drive.log
-	@echo "port-drive-bad: the check failed on a 35 pF board, as it must"
+# The same check must fail on clk driven by the weakest buffer
+port-drive-bad: scripts/port_drive.py $(FUNC_SDC) $(PORT_NETS)
+	@mkdir -p $(PORT_DRIVE_DIR)
+	{ cat $(FUNC_SDC); echo 'set_driving_cell -lib_cell sg13g2_buf_1 -pin X [get_ports clk]'; } \
+	  > $(PORT_DRIVE_DIR)/weak_clock.sdc
+	! $(PORT_DRIVE) --sdc $(PORT_DRIVE_DIR)/weak_clock.sdc > $(PORT_DRIVE_DIR)/weak_clock.log 2>&1
+	grep "^slow_1p08V_125C *clk *clock *in *sg13g2_buf_1 .*FAIL, load outside the driver's tables" \
+	  $(PORT_DRIVE_DIR)/weak_clock.log
+	@echo "port-drive-bad: the check failed on clk driven by sg13g2_buf_1, as it must"
+
+# Port-net capacitance of the routed chip: the router's extraction of the port nets, scaled to each
+# corner as sign-off's SPEFs are. make signoff writes it afresh once sign-off has extracted.
+PORT_NETS_DB ?= $(PNR_DIR)/6_final.odb
+PORT_NETS_PARASITICS ?= $(SIGNOFF_OUT)/parasitics
+port-nets: scripts/port_nets.tcl scripts/port_nets.py
+	mkdir -p $(PORT_DRIVE_DIR)
+	PORT_NETS_DB=$(PORT_NETS_DB) PORT_NETS_SPEF=$(PORT_DRIVE_DIR)/port_nets.spef $(PNR) scripts/port_nets.tcl \
+	  > $(PORT_DRIVE_DIR)/port_nets.log 2>&1 || { tail -5 $(PORT_DRIVE_DIR)/port_nets.log; exit 1; }
+	python3 scripts/port_nets.py --spef $(PORT_DRIVE_DIR)/port_nets.spef --out $(PORT_NETS) \
+	  --corner $(addprefix $(PORT_NETS_PARASITICS)/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
 
 # Pad list and bond diagram of the package, from the routed DEF
 .PHONY: pad-list
 pad-list: $(PNR_DIR)/6_final.def scripts/pad_list.py
 	python3 scripts/pad_list.py --def $(PNR_DIR)/6_final.def --out doc/pad_list.rst
 
-# Hand-off views of the routed chip: abstract LEF, netlist, SPEF, SDC and a timing model for
-# each corner, the slow session first because it writes the SPEF that the others read
+# Hand-off views of the routed chip: abstract LEF, netlist, SDC, and a SPEF and a timing model for
+# each corner. The SPEFs are sign-off's own extraction of the same layout, so sign-off runs first.
 VIEWS_DIR := build/views
+VIEWS_SPEF_DIR := $(SIGNOFF_OUT)/parasitics
 .PHONY: views
 views: $(PNR_DIR)/6_final.odb flow/views.tcl $(FUNC_SDC)
 	mkdir -p $(VIEWS_DIR)
+	rm -f $(VIEWS_DIR)/wabash_corr.spef
 	for corner in slow typ fast; do \
-	  VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$$corner $(PNR) flow/views.tcl > $(VIEWS_DIR)/$$corner.log 2>&1 \
-	    || { tail -5 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
+	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_SPEF_DIR=$(VIEWS_SPEF_DIR) VIEW_CORNER=$$corner $(PNR) flow/views.tcl \
+	    > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -5 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done
 	ls -l $(VIEWS_DIR)
 
@@ -131,8 +155,9 @@ check-views: views
 	python3 scripts/check_views.py --def $(PNR_DIR)/6_final.def --kit-lef $(PLATFORM_LEF) \
 	  --views $(VIEWS_DIR) --sdc $(FUNC_SDC)
 
-# The same check must fail on views with the pin irq taken out of the LEF and the fast and slow
-# models swapped
+# The same check must fail on views with the pin irq taken out of the LEF, the fast and slow
+# models swapped and the fast and slow SPEFs swapped, and the views must not be written without
+# sign-off's SPEFs
 VIEWS_BAD := build/views_work/bad
 check-views-bad: views
 	rm -rf $(VIEWS_BAD)
@@ -142,8 +167,17 @@ check-views-bad: views
 	sed '/^  PIN irq$$/,/^  END irq$$/d' $(VIEWS_DIR)/wabash_corr.lef > $(VIEWS_BAD)/wabash_corr.lef
 	cp $(VIEWS_DIR)/wabash_corr_fast.lib $(VIEWS_BAD)/wabash_corr_slow.lib
 	cp $(VIEWS_DIR)/wabash_corr_slow.lib $(VIEWS_BAD)/wabash_corr_fast.lib
+	ln -sf $(abspath $(VIEWS_DIR))/wabash_corr_fast.spef $(VIEWS_BAD)/wabash_corr_slow.spef
+	ln -sf $(abspath $(VIEWS_DIR))/wabash_corr_slow.spef $(VIEWS_BAD)/wabash_corr_fast.spef
 	! python3 scripts/check_views.py --def $(PNR_DIR)/6_final.def --kit-lef $(PLATFORM_LEF) \
 	  --views $(VIEWS_BAD) --sdc $(FUNC_SDC) > $(VIEWS_BAD)/check.log 2>&1
 	grep -q "^FAIL LEF pins: 29 in the LEF, 30 in the DEF; missing 1: irq$$" $(VIEWS_BAD)/check.log
 	grep -q "^FAIL delays, slews and minimum periods ordered fast < typ < slow: 0 of" $(VIEWS_BAD)/check.log
-	@echo "check-views-bad: the check failed on the missing pin and the swapped models, as it must"
+	grep -q "^FAIL SPEF total capacitance ordered fast < typ < slow:" $(VIEWS_BAD)/check.log
+	grep -q "^FAIL SPEF capacitance of every net ordered fast <= typ <= slow:" $(VIEWS_BAD)/check.log
+	mkdir -p $(VIEWS_BAD)/no_spef
+	! $(MAKE) --no-print-directory -o $(PNR_DIR)/6_final.odb views VIEWS_DIR=$(VIEWS_BAD)/no_spef \
+	  VIEWS_SPEF_DIR=$(VIEWS_BAD)/no_spef > $(VIEWS_BAD)/no_spef.log 2>&1
+	grep -q "views: no slow SPEF $(VIEWS_BAD)/no_spef/slow_1p08V_125C.spef" $(VIEWS_BAD)/no_spef.log
+	@echo "check-views-bad: the check failed on the missing pin, the swapped models and the swapped SPEFs," \
+	  "and the views stopped without sign-off's SPEFs, as they must"

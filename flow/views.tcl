@@ -1,16 +1,27 @@
 # Hand-off views of the routed chip. Each session loads one corner (VIEW_CORNER: slow, typ or
-# fast), so that its timing model keeps that corner's own delays; the slow session also writes the
-# abstract LEF, the netlist, the SPEF and the hand-off SDC.
+# fast), so that its timing model keeps that corner's own delays and wires; the slow session also
+# writes the abstract LEF, the netlist and the hand-off SDC.
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
-set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
 file mkdir $views
 
-# Liberty of the one corner
+# Files of the one corner
 set cell_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m40C} $corner]
 set pad_suffix [dict get {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
+
+# Sign-off's extraction of this corner, max RC at slow and min RC at fast. A missing file stops
+# the run, because a model timed with another corner's wires would pass for this one.
+if {![info exists ::env(VIEWS_SPEF_DIR)]} {
+  error "views: VIEWS_SPEF_DIR is not set (the folder of sign-off's parasitics)"
+}
+set corner_spef $::env(VIEWS_SPEF_DIR)/$cell_suffix.spef
+if {![file isfile $corner_spef]} {
+  error "views: no $corner SPEF $corner_spef; run sign-off on this layout first"
+}
+
+# Liberty
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_$cell_suffix.lib
 read_liberty $kit/sg13g2_io/lib/sg13g2_io_$pad_suffix.lib
 foreach master {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist} {
@@ -18,7 +29,6 @@ foreach master {RM_IHPSG13_1P_1024x64_c2_bm_bist RM_IHPSG13_1P_512x64_c2_bm_bist
 }
 
 read_db $::env(RESULTS_DIR)/6_final.odb
-source $platform/setRC.tcl
 
 # Constraints of the timing model
 # write_timing_model adds the driving cell of the clock port to every arc, so the model is
@@ -41,18 +51,15 @@ close $model_file
 set ::clock_tree_built 1
 read_sdc $model_sdc
 
-# The platform's extraction rules hold one RC model (index 0), so every corner reads the same
-# extraction at nominal RC. The kit's separate min, nom and max rule set comes from another
-# extractor, and its nominal gives 2.4 times this model's capacitance on this layout.
 if {$corner eq "slow"} {
   write_abstract_lef $views/wabash_corr.lef
   write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler*} $views/wabash_corr.v
-  define_process_corner -ext_model_index 0 X
-  extract_parasitics -ext_model_file $platform/IHP_rcx_patterns.rules
-  write_spef $views/wabash_corr.spef
   file copy -force $::env(SDC_FILE) $views/wabash_corr.sdc
 }
 
-# Wires of the slow session's extraction, then the timing model
-read_spef $views/wabash_corr.spef
+# Wires of this corner, then the timing model. Sign-off's SPEF holds no special nets, so the nets
+# from the pads to the bond pads carry pin loads only, here as in sign-off's timing.
+file copy -force $corner_spef $views/wabash_corr_$corner.spef
+read_spef $views/wabash_corr_$corner.spef
+report_parasitic_annotation
 write_timing_model $views/wabash_corr_$corner.lib

@@ -58,7 +58,7 @@ def def_statements(lines, section, path):
 
 
 def read_def(path):
-    design = {"pins": {}, "components": {}, "nets": {}, "special_nets": {}}
+    design = {"pins": {}, "components": {}, "nets": {}, "special_nets": {}, "connections": {}}
     declared = {}
     with open(path) as lines:
         for line in lines:
@@ -106,6 +106,20 @@ def read_def_statement(design, section, statement, path):
         routed = any(word in ("ROUTED", "FIXED", "COVER") for word in words)
         key = "nets" if section == "NETS" else "special_nets"
         design[key][name] = (fields.get("USE", "SIGNAL"), routed)
+        if section == "NETS":
+            design["connections"][name] = def_connections(words, name, path)
+
+
+def def_connections(words, name, path):
+    """The net's ( instance pin ) and ( PIN port ) pairs, up to its first '+'."""
+    connections = set()
+    position = 2
+    while position < len(words) and words[position] not in ("+", ";"):
+        if words[position] != "(" or position + 2 >= len(words):
+            raise InputError(f"{path}: unparsed connection of net {name} near {words[position]}")
+        connections.add((plain(words[position + 1]), plain(words[position + 2])))
+        position = words.index(")", position) + 1
+    return frozenset(connections)
 
 
 # Kit LEF
@@ -257,10 +271,16 @@ def skip_parentheses(tokens, position, path):
 
 # SPEF
 
+SPEF_UNITS = {"*C_UNIT": {"FF": 1e-15, "PF": 1e-12}, "*R_UNIT": {"OHM": 1.0, "KOHM": 1e3}}
+
+
 def read_spef(path):
+    """Design name, and each net's total capacitance (F), summed resistance (ohm) and connections."""
     names = {}
-    nets = []
+    nets = {}
+    units = {}
     design = None
+    delimiter = ":"
     section = "header"
     open_net = None
     with open(path) as lines:
@@ -271,6 +291,13 @@ def read_spef(path):
             keyword = words[0]
             if keyword == "*DESIGN":
                 design = words[1].strip('"')
+            elif keyword == "*DELIMITER":
+                delimiter = words[1]
+            elif keyword in SPEF_UNITS:
+                scale = SPEF_UNITS[keyword].get(words[2].upper()) if len(words) == 3 else None
+                if scale is None:
+                    raise InputError(f"{path}:{number}: unparsed unit: {line.strip()}")
+                units[keyword] = float(words[1]) * scale
             elif keyword == "*NAME_MAP":
                 section = "names"
             elif keyword in ("*PORTS", "*POWER_NETS", "*GROUND_NETS"):
@@ -278,20 +305,36 @@ def read_spef(path):
             elif keyword == "*D_NET":
                 if open_net:
                     raise InputError(f"{path}:{number}: *D_NET {open_net} has no *END")
+                if len(units) != len(SPEF_UNITS):
+                    raise InputError(f"{path}:{number}: *D_NET before *C_UNIT and *R_UNIT")
                 open_net = words[1]
-                nets.append(words[1])
+                name = plain(names.get(open_net, open_net))
+                if name in nets:
+                    raise InputError(f"{path}:{number}: net {name} appears twice")
+                net = {"cap": float(words[2]) * units["*C_UNIT"], "res": 0.0, "conn": set()}
+                nets[name] = net
                 section = "net"
             elif keyword == "*END":
                 if not open_net:
                     raise InputError(f"{path}:{number}: *END outside a net")
+                net["conn"] = frozenset(net["conn"])
                 open_net = None
             elif keyword in ("*CONN", "*CAP", "*RES") and open_net:
+                section = keyword
+            elif open_net and section == "*CONN" and keyword == "*P" and len(words) >= 3:
+                net["conn"].add(("PIN", plain(names.get(words[1], words[1]))))
+            elif open_net and section == "*CONN" and keyword == "*I" and delimiter in words[1]:
+                instance, _, pin = words[1].rpartition(delimiter)
+                net["conn"].add((plain(names.get(instance, instance)), plain(pin)))
+            elif open_net and section == "*RES" and len(words) == 4:
+                net["res"] += float(words[3]) * units["*R_UNIT"]
+            elif open_net and section == "*CAP" and len(words) in (3, 4):
                 continue
             elif section == "names" and keyword.startswith("*") and len(words) == 2:
                 names[keyword] = words[1]
             elif section == "header" and keyword.startswith("*"):
                 continue
-            elif section == "ports" and len(words) >= 2 or section == "net" and open_net:
+            elif section == "ports" and len(words) >= 2:
                 continue
             else:
                 raise InputError(f"{path}:{number}: unparsed line: {line.strip()[:80]}")
@@ -299,11 +342,7 @@ def read_spef(path):
         raise InputError(f"{path}: *D_NET {open_net} has no *END")
     if design is None:
         raise InputError(f"{path}: no *DESIGN line")
-    resolved = Counter(plain(names.get(net, net)) for net in nets)
-    doubled = [net for net, count in resolved.items() if count > 1]
-    if doubled:
-        raise InputError(f"{path}: {len(doubled)} nets appear twice, {doubled[0]} first")
-    return design, set(resolved)
+    return design, nets
 
 
 # Liberty
@@ -479,9 +518,13 @@ def value_at(table, point):
 
 def common_points(tables):
     """Breakpoints of all corners inside the range that every corner covers."""
-    dimensions = len(tables[0][0])
-    if any(len(table[0]) != dimensions for table in tables):
+    # The model writer turns a table that hardly changes with load into a scalar at some corners
+    # and not at others. A scalar holds at every point, so it is compared at the others' points.
+    indexed = [table for table in tables if table[0]]
+    dimensions = len(indexed[0][0]) if indexed else 0
+    if any(len(table[0]) != dimensions for table in indexed):
         return None
+    tables = indexed
     grids = []
     for axis in range(dimensions):
         low = max(table[0][axis][0] for table in tables)
@@ -596,6 +639,7 @@ def check_netlist(report, layout, netlist, classes):
 
 def check_spef(report, layout, path, label):
     design, nets = read_spef(path)
+    names = set(nets)
     report.check(design == layout["name"], f"SPEF {label}: *DESIGN {design}")
     routed = {name for name, (use, is_routed) in layout["nets"].items()
               if is_routed and use not in ("POWER", "GROUND")}
@@ -606,10 +650,46 @@ def check_spef(report, layout, path, label):
     supplies = set(layout["nets"]) - routed - unrouted | set(layout["special_nets"]) - special
     report.info(f"DEF nets: {len(routed)} routed signal and clock, {len(unrouted)} unrouted, "
                 f"{len(special)} special signal (pad to bond pad), {len(supplies)} supply")
-    compare_sets(report, routed | special, nets - unrouted, f"SPEF {label} *D_NET of routed signal nets",
+    compare_sets(report, routed, names - unrouted - special, f"SPEF {label} *D_NET of routed signal nets",
                  "the DEF", "the SPEF")
-    report.check(not nets & supplies, f"SPEF {label} holds no supply net ({len(nets & supplies)} found)")
-    report.info(f"unrouted DEF nets with a *D_NET: {len(nets & unrouted)} of {len(unrouted)}")
+    report.check(not names & supplies, f"SPEF {label} holds no supply net ({len(names & supplies)} found)")
+    report.info(f"unrouted DEF nets with a *D_NET: {len(names & unrouted)} of {len(unrouted)}")
+    report.info(f"special signal nets with a *D_NET: {len(names & special)} of {len(special)}"
+                + ("" if names & special else ", so these carry pin loads only"))
+    held = sorted(routed & names)
+    wrong = [name for name in held if nets[name]["conn"] != layout["connections"][name]]
+    report.check(not wrong, f"SPEF {label} connections equal the DEF's: {len(held) - len(wrong)} of "
+                 f"{len(held)} routed nets" + (f"; differ: {sample(wrong)}" if wrong else ""))
+    return nets
+
+
+def check_corner_rc(report, spefs):
+    """Capacitance and resistance of the corners' SPEFs, min RC at fast and max RC at slow."""
+    nets = [set(spefs[corner]) for corner in CORNERS]
+    common = set.intersection(*nets)
+    report.check(all(names == common for names in nets),
+                 f"SPEF corners hold the same nets: {len(common)} in all, "
+                 f"{len(set.union(*nets) - common)} in some only")
+    for quantity, label, unit, scale, strict in (("cap", "capacitance", "pF", 1e12, True),
+                                                 ("res", "resistance", "kohm", 1e-3, False)):
+        totals = [sum(spefs[corner][name][quantity] for name in common) for corner in CORNERS]
+        ordered = totals[0] < totals[1] < totals[2] if strict else totals[0] <= totals[1] <= totals[2]
+        relation = "<" if strict else "<="
+        figures = ", ".join(f"{corner} {total * scale:.2f} {unit}" for corner, total in zip(CORNERS, totals))
+        report.check(ordered, f"SPEF total {label} ordered fast {relation} typ {relation} slow: {figures}")
+        if totals[1] > 0:
+            report.info(f"total {label} against typ: fast {totals[0] / totals[1]:.3f}, "
+                        f"slow {totals[2] / totals[1]:.3f}")
+        fast, typ, slow = (spefs[corner] for corner in CORNERS)
+        wrong = [name for name in common
+                 if not fast[name][quantity] <= typ[name][quantity] <= slow[name][quantity]]
+        report.check(not wrong, f"SPEF {label} of every net ordered fast <= typ <= slow: "
+                     f"{len(common) - len(wrong)} of {len(common)} nets agree"
+                     + (f"; disagree: {sample(wrong)}" if wrong else ""))
+    for name in sorted(common, key=lambda name: -spefs["typ"][name]["cap"])[:3]:
+        report.info(f"net {name}: " + ", ".join(
+            f"{corner} {spefs[corner][name]['cap'] * 1e15:.2f} fF {spefs[corner][name]['res']:.1f} ohm"
+            for corner in CORNERS))
 
 
 def check_liberty(report, lef, paths):
@@ -732,16 +812,11 @@ def main():
 
         check_netlist(report, layout, read_netlist(os.path.join(views, f"{DESIGN}.v")), classes)
 
-        per_corner = {corner: os.path.join(views, f"{DESIGN}_{corner}.spef") for corner in CORNERS}
-        present = [corner for corner, path in per_corner.items() if os.path.exists(path)]
-        if present and len(present) < len(CORNERS):
-            raise InputError(f"SPEF for {', '.join(present)} only, of {', '.join(CORNERS)}")
-        if present:
-            for corner, path in per_corner.items():
-                check_spef(report, layout, path, corner)
-        else:
-            report.info("one SPEF serves every corner")
-            check_spef(report, layout, os.path.join(views, f"{DESIGN}.spef"), "all corners")
+        single = os.path.join(views, f"{DESIGN}.spef")
+        report.check(not os.path.exists(single), f"no SPEF for every corner at once ({single})")
+        spefs = {corner: check_spef(report, layout, os.path.join(views, f"{DESIGN}_{corner}.spef"), corner)
+                 for corner in CORNERS}
+        check_corner_rc(report, spefs)
 
         models = {corner: os.path.join(views, f"{DESIGN}_{corner}.lib") for corner in CORNERS}
         check_liberty(report, lef, models)
