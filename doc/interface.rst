@@ -434,11 +434,11 @@ the lanes still run and the dumps are still added, but the banks do not swap.
 Saturation and overflow flags
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Integrations of up to 1 s (1,000 blocks) can carry a strong signal past the 32-bit range of a
-coherent sum, so the late change makes every add of a dump saturate instead of wrapping and gives
-each slot a sticky overflow flag. The change sits in the accumulation unit and is built as an ECO
-on the frozen chip. The frozen chip added modulo 2^32, as the paragraph above says, and its
-``ACC_OVERFLOW`` read 0 and ignored writes.
+For long integrations the late change makes every add of a dump saturate instead of wrapping, and
+gives each slot a sticky overflow flag. The change sits in the accumulation unit and is built as an
+ECO on the frozen chip. The frozen chip added modulo 2^32, as the paragraph above says, its
+``ACC_OVERFLOW`` read 0 and ignored writes, and ``ACC_STATUS`` bit 1 read 0. In the changed chip
+that bit reads 1, so the host can tell the two apart.
 
 Each of the six words that a dump adds (I and Q of the early, prompt and late taps) is computed
 exactly, as ``old + sum`` with ``sum`` from the formula above, and written clamped to the range of a
@@ -446,34 +446,44 @@ exactly, as ``old + sum`` with ``sum`` from the formula above, and written clamp
 
 .. code-block:: text
 
-   exact = old + sum                       old: the word read from u_acc, sum: 22 bits
+   exact = old + sum                       old: the word read from u_acc
    new   = 2^31 - 1   if exact > 2^31 - 1
            -2^31      if exact < -2^31
            exact      otherwise
 
 A word that has reached a bound stays there while further dumps push it the same way, and moves
-off it by exactly ``sum`` when a dump pushes it back. A dump sets its slot's flag if any of its
-six words was clamped, that is, if the exact result lay outside the range; a result exactly on a
-bound sets nothing. The first dump of a slot in an interval writes its sums in place of the old
-words, and a sum is at most 16,368 x 9 in size, so that dump never clamps and never sets the flag.
-Sums written by the host into the live bank count as old words for the slot's next dump, so the
-host can preset a word near a bound.
+off it by exactly ``sum`` when a dump pushes it back. A dump sets its slot's flag if any of its six
+words was clamped, that is, if the exact result lay outside the range. A result exactly on a bound
+sets nothing.
+
+Parts A and B split the samples of one block, so a dump's sum is at most 16,368 x 9 = 147,312 in
+magnitude. The first dump of a slot in an interval writes its sums in place of the old words, so
+it never clamps and never sets the flag, and a word that starts from zero can clamp only at the
+slot's 14,578th dump of the interval. That takes an ``INTERVAL`` of at least 14,578 blocks, or
+``RUN`` at 0, or a preset. A host write into the live bank is a preset: the slot's next dump adds
+to it, provided the slot has already had its first dump of the interval. Before that dump the
+write is overwritten and sets nothing. To preset a word, wait two blocks after ``INTERVAL_DONE``
+with the slot enabled and write well before the next swap.
 
 ``ACC_OVERFLOW`` (0x22) holds the flags, bit ``s`` for slot ``s``. Bits from ``6 * LANES`` to 63
-read 0. The register is write-1-to-clear: a write clears each flag whose bit is 1 and leaves the
-others. A flag is sticky. It stays set across further dumps, across bank swaps and while ``RUN``
-is 0, until the host clears it. It is cleared by ``rst_n`` and by ``RESET.CORE_RESET``, and the
-front-end reset leaves it. The flags take no part in the interrupt: the host reads
-``ACC_OVERFLOW`` with the finished bank after each ``INTERVAL_DONE``, and ``IRQ_STATUS``,
-``IRQ_ENABLE`` and ``irq`` are as in the frozen chip.
+read 0 and ignore writes. The register is write-1-to-clear: a write clears each flag whose bit is
+1 and leaves the others. A flag is sticky. It stays set across further dumps, across bank swaps
+and while ``RUN`` is 0, until the host clears it. It is cleared by ``rst_n`` and by
+``RESET.CORE_RESET``, and the front-end reset leaves it. The flags take no part in the interrupt,
+and ``IRQ_STATUS``, ``IRQ_ENABLE`` and ``irq`` are as in the frozen chip. The host reads
+``ACC_OVERFLOW`` with the finished bank after each ``INTERVAL_DONE``, and polls it while ``RUN``
+is 0.
 
-A dump updates its slot's flag in the cycles that it writes the slot's three words, and the unit
-takes a host access only between dumps, so a clear and a set never fall in the same cycle. Should
-they meet, the set wins. A clear therefore acts on the flags as they stand after every dump that
-was granted before it. A host that reads ``ACC_OVERFLOW`` and then writes back the value it read
-clears only the flags that it saw. A flag that was already set when read, and is set again by a
-dump between the read and the clear, is cleared with it and shows again at the slot's next
-clamped dump.
+The flags belong to slots, not to banks. A flag seen with the finished bank belongs to that
+interval or an earlier one if the host reads and clears it within 14,577 blocks of
+``INTERVAL_DONE`` and has preset no word of the live bank, because no word of the new interval can
+clamp sooner.
+
+The unit takes a host access only between dumps, so a host access granted after a dump sees that
+dump's set, and a set and a clear never fall in the same cycle. Should they meet, the set wins. A
+host that reads ``ACC_OVERFLOW`` and then writes back the value it read clears only the flags that
+it saw. A flag that was already set when read, and is set again by a dump between the read and
+the clear, is cleared with it, and that second clamp is not reported again.
 
 Time base
 ~~~~~~~~~
@@ -621,7 +631,7 @@ ignore writes. Fields not listed read 0.
    * - 0x21
      - ``ACC_STATUS``
      - RO
-     - 0 live bank, 47:16 intervals completed
+     - 0 live bank, 1 saturating sums (frozen chip: 0), 47:16 intervals completed
    * - 0x22
      - ``ACC_OVERFLOW``
      - W1C
@@ -685,9 +695,12 @@ Requests that meet
      - The finished bank does not change until the next swap, one interval later. A read of the live
        bank returns the sums so far; each read-modify-write is atomic.
    * - Host clear of ``ACC_OVERFLOW`` against a dump that clamps a word of the same slot
-     - The unit serves the host between dumps, so the clear acts after the dump's set if it was
-       granted after the dump, and the set stays if the clear came first. A set and a clear in
-       the same cycle would leave the flag set.
+     - The unit serves the host between dumps. A clear granted after the dump clears the dump's
+       set, and the set stays if the clear came first. A set and a clear in the same cycle would
+       leave the flag set.
+   * - Host write into the live bank against the slot's first dump of the interval
+     - A write before that dump is overwritten by it; a write after it is the old word of the
+       slot's next dump.
    * - Host write to ``u_pred`` against an accumulation read
      - Port order: a dump uses the old or the new prediction word. Order free; write a bit epoch's
        predictions at least one block before its first dump.
