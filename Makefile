@@ -70,26 +70,32 @@ GDS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef 
   $(addsuffix .lef,$(SRAM_MASTERS)))
 GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds \
   $(addsuffix .gds,$(SRAM_MASTERS)))
-DIE_SIDE = $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(PNR_DIR)/6_final.def)
+DIE_SIDE = $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(1)/6_final.def)
 
 gds: $(GDS_DIR)/wabash_corr.gds $(GDS_DIR)/wabash_corr.png
 
-$(GDS_DIR)/wabash_corr.gds: $(PNR_DIR)/6_final.odb flow/gds.py
-	@mkdir -p $(GDS_STEPS)
+# $(call gds_stream,LAYOUT_FOLDER,GDS_FOLDER): merge the routed DEF of LAYOUT_FOLDER with the cells'
+# layout, add the seal ring and fill, and write GDS_FOLDER/wabash_corr.gds
+define gds_stream
+	@mkdir -p $(2)/steps
 	@start=$$(date +%s); \
-	klayout -zz -r flow/gds.py -rd step=merge -rd def_file=$(PNR_DIR)/6_final.def \
+	klayout -zz -r flow/gds.py -rd step=merge -rd def_file=$(1)/6_final.def \
 	  -rd tech_file=$(PLATFORM_DIR)/sg13g2.lyt -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" \
-	  -rd output=$(GDS_STEPS)/merged.gds > $(GDS_STEPS)/merge.log 2>&1 || { tail -5 $(GDS_STEPS)/merge.log; exit 1; }; \
-	$(KIT_LAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(DIE_SIDE) -rd height=$(DIE_SIDE) \
-	  -rd input=$(GDS_STEPS)/merged.gds -rd output=$(GDS_STEPS)/sealed.gds > $(GDS_STEPS)/sealring.log 2>&1 \
-	  || { tail -5 $(GDS_STEPS)/sealring.log; exit 1; }; \
-	klayout -zz -r flow/gds.py -rd step=fill -rd gds_file=$(GDS_STEPS)/sealed.gds \
-	  -rd output=$(GDS_STEPS)/tiles.gds > $(GDS_STEPS)/tiles.log 2>&1 || { tail -5 $(GDS_STEPS)/tiles.log; exit 1; }; \
-	$(KIT_LAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(GDS_STEPS)/filled.gds -rd no_activ \
-	  $(GDS_STEPS)/tiles.gds > $(GDS_STEPS)/filler.log 2>&1 || { tail -5 $(GDS_STEPS)/filler.log; exit 1; }; \
-	test -s $(GDS_STEPS)/filled.gds && mv $(GDS_STEPS)/filled.gds $@; \
-	grep -h "^GDS:" $(GDS_STEPS)/*.log; \
-	echo "gds: $$(( $$(date +%s) - start )) s" | tee -a $(PNR_DIR)/logs/run_times.txt
+	  -rd output=$(2)/steps/merged.gds > $(2)/steps/merge.log 2>&1 || { tail -5 $(2)/steps/merge.log; exit 1; }; \
+	$(KIT_LAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(call DIE_SIDE,$(1)) -rd height=$(call DIE_SIDE,$(1)) \
+	  -rd input=$(2)/steps/merged.gds -rd output=$(2)/steps/sealed.gds > $(2)/steps/sealring.log 2>&1 \
+	  || { tail -5 $(2)/steps/sealring.log; exit 1; }; \
+	klayout -zz -r flow/gds.py -rd step=fill -rd gds_file=$(2)/steps/sealed.gds \
+	  -rd output=$(2)/steps/tiles.gds > $(2)/steps/tiles.log 2>&1 || { tail -5 $(2)/steps/tiles.log; exit 1; }; \
+	$(KIT_LAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(2)/steps/filled.gds -rd no_activ \
+	  $(2)/steps/tiles.gds > $(2)/steps/filler.log 2>&1 || { tail -5 $(2)/steps/filler.log; exit 1; }; \
+	test -s $(2)/steps/filled.gds && mv $(2)/steps/filled.gds $(2)/wabash_corr.gds; \
+	grep -h "^GDS:" $(2)/steps/*.log; \
+	echo "gds: $$(( $$(date +%s) - start )) s" | tee -a $(1)/logs/run_times.txt
+endef
+
+$(GDS_DIR)/wabash_corr.gds: $(PNR_DIR)/6_final.odb flow/gds.py
+	$(call gds_stream,$(PNR_DIR),$(GDS_DIR))
 	@test -s $@
 
 $(GDS_DIR)/wabash_corr.png: $(GDS_DIR)/wabash_corr.gds flow/gds.py
@@ -150,5 +156,5 @@ check-floorplan-bad: $(PNR_DIR)/3_place.odb
 clean-pnr:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(PNR_DIR)/*.png $(PNR_DIR)/logs $(PNR_DIR)/reports $(PNR_DIR)/bad
 
-include ci.mk
+include ci.mk eco.mk
 include tools/dft.mk

@@ -1,0 +1,78 @@
+# The late change as an ECO on the frozen routed chip, included by the Makefile. The patches in
+# eco/ go onto a copy of the sources under build/eco/src; the frozen sources are not touched.
+
+ECO_DIR := build/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch)
+ECO_INPUTS := design.json $(wildcard rtl/*.sv model/*.py tb/*.sv tb/*.py tests/cases/*)
+ECO_SYNTH_DIR := $(ECO_DIR)/synth
+ECO_NETLIST := $(ECO_SYNTH_DIR)/wabash_corr.v
+ECO_PNR_DIR := $(ECO_DIR)/pnr
+ECO_GDS_DIR := $(ECO_DIR)/gds
+ECO_CONFIG := signoff/wabash_corr_eco.toml
+ECO_SIGNOFF_OUT := build/signoff/wabash_corr_eco
+FROZEN_DB := $(PNR_DIR)/6_final.odb
+
+# Paths of the copy's design description count from the project's root, as sign-off reads them
+ECO_DESIGN_PATHS := import json, sys; \
+  root = sys.argv[1]; \
+  d = json.load(open(root + "/design.json")); \
+  d["files"] = [root + "/" + f for f in d["files"]]; \
+  d["bench"]["files"] = [root + "/" + f for f in d["bench"]["files"]]; \
+  d["bench"]["data"] = [root + "/" + f for f in d["bench"]["data"]]; \
+  d["spec"] = "doc/interface.rst"; \
+  d["model"] = root + "/" + d["model"]; \
+  json.dump(d, open(root + "/design.json", "w"), indent=2)
+
+.PHONY: eco-src eco-synth eco eco-gds eco-equivalence
+
+eco-src: $(ECO_SRC)/design.json
+
+$(ECO_SRC)/design.json: $(ECO_PATCHES) $(ECO_INPUTS) eco.mk
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r rtl model tb tests design.json $(ECO_SRC)/
+	for patch in $(ECO_PATCHES); do \
+	  patch -d $(ECO_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "eco: $$patch does not apply"; exit 1; }; \
+	done
+	python3 -c '$(ECO_DESIGN_PATHS)' $(ECO_SRC)
+
+ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_SRC)/design.json"))["files"]))' 2>/dev/null)
+
+# Synthesis of the patched RTL with the frozen chip's settings
+eco-synth: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)"
+
+# The ECO script on the frozen routed database: the patched netlist's changed cones go in, the
+# dead logic goes out, and the result is routed, filled and written as 6_final in its own folder
+eco: $(ECO_PNR_DIR)/6_final.odb
+
+$(ECO_PNR_DIR)/6_final.odb: $(FROZEN_DB) $(ECO_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/eco.tcl
+	@mkdir -p $(ECO_PNR_DIR)/logs
+	@rm -f $@
+	@start=$$(date +%s); \
+	RESULTS_DIR=$(ECO_PNR_DIR) FROZEN_DB=$(FROZEN_DB) ECO_NETLIST=$(ECO_NETLIST) \
+	  $(PNR) flow/eco.tcl 2>&1 | tee $(ECO_PNR_DIR)/logs/6_eco.log && \
+	echo "eco: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_PNR_DIR)/logs/run_times.txt
+	@test -f $@
+
+# The synthesis rule itself writes the netlist when make runs again for that folder
+ifneq ($(SYNTH_DIR),$(ECO_SYNTH_DIR))
+$(ECO_NETLIST): $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory eco-synth
+endif
+
+eco-gds: $(ECO_GDS_DIR)/wabash_corr.gds $(ECO_GDS_DIR)/wabash_corr.png
+
+$(ECO_GDS_DIR)/wabash_corr.gds: $(ECO_PNR_DIR)/6_final.odb flow/gds.py
+	$(call gds_stream,$(ECO_PNR_DIR),$(ECO_GDS_DIR))
+	@test -s $@
+
+$(ECO_GDS_DIR)/wabash_corr.png: $(ECO_GDS_DIR)/wabash_corr.gds flow/gds.py
+	klayout -zz -r flow/gds.py -rd step=picture -rd gds_file=$< -rd layer_file=$(PLATFORM_DIR)/sg13g2.lyp \
+	  -rd output=$@ > $(ECO_GDS_DIR)/steps/picture.log 2>&1 || { tail -5 $(ECO_GDS_DIR)/steps/picture.log; exit 1; }
+
+# The ECO's routed netlist against the patched RTL
+eco-equivalence: $(ECO_SRC)/design.json
+	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO_PNR_DIR)/6_final.v EQ_NAME=eco_final \
+	  SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)"
