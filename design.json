@@ -67,7 +67,8 @@
       "+test=reset_sweep",
       "+test=host",
       "+test=time",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=overrun +period_ns=11"
     ]
   },
   "spec": "doc/interface.rst",

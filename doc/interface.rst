@@ -197,7 +197,10 @@ If the correlator is not busy with the other side, the sides swap and the passes
 completed block. If it is still busy, the completed block is dropped, the overrun flag is set and
 the same side fills again with the next block. After either reset the core waits for a flagged
 first word, so a partial block is never processed. The first block after the chip reset fills
-side 0. Address 1,023 of each side is never written by the front end.
+side 0. The passes are busy (``STATUS`` bit 2) from the start of the first pass until the last
+lane has stored its context and handed its last dump to the accumulation unit. The accumulation
+of that dump may still be running then. At the specified clock the six passes end well inside a block,
+so ``OVERRUN`` shows a core clock below its specification. Address 1,023 of each side is never written by the front end.
 
 Correlation
 -----------
@@ -428,7 +431,8 @@ A block is accumulated once all its dumps have been added. After ``INTERVAL`` bl
 acts as 1) the banks swap: the working valid flags are copied to ``ACC_VALID``, the working flags
 clear, the other bank becomes live, ``INTERVAL_DONE`` is set and the interval count increments. The
 host then has one interval to read the finished bank, ``{~live, slot, tap}``. Blocks count towards
-the interval only while ``RUN`` is 1, and a block with no enabled slot counts too. With ``RUN`` at 0
+the interval only while ``RUN`` is 1, and a block with no enabled slot counts too. A dropped block
+does not count. With ``RUN`` at 0
 the lanes still run and the dumps are still added, but the banks do not swap.
 
 Saturation and overflow flags
@@ -642,7 +646,8 @@ ignore writes. Fields not listed read 0.
      - RW
      - 15:0 ``INTERVAL`` in blocks, 19:16 ``HIST_SHIFT``
 
-``irq`` is high while any ``IRQ_STATUS`` bit is set together with its ``IRQ_ENABLE`` bit. A pass
+``irq`` is high while any ``IRQ_STATUS`` bit is set together with its ``IRQ_ENABLE`` bit. When a
+write of 1 clears a bit in the same cycle as the event sets it again, the bit stays set. A pass
 that takes exactly one sample per cycle gives 16,368 in ``TIMING_MAX``.
 
 Memory windows

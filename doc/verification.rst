@@ -7,7 +7,7 @@ only what the pins show: SPI reads of registers and memories, their status bytes
 and the timing of these. It never looks inside the design. Expected values come from the
 specification (``interface.rst``) and the reference model, ``model/wabash_model.py``.
 
-Five runs play scripts from ``tests/cases``, which ``python3 model/make_cases.py`` writes from the
+Six runs play scripts from ``tests/cases``, which ``python3 model/make_cases.py`` writes from the
 model. A script holds the host's commands placed in time against the front-end samples, and every
 read carries the value that the model expects. The generator refuses a read whose value would
 depend on an order that the specification leaves free. The other runs build their traffic in the
@@ -20,6 +20,9 @@ Runs
 The runs are the bench plusargs of ``design.json``. Each ends with ``BENCH PASS`` or
 ``BENCH FAIL``, and a watchdog ends a run that hangs. The wall times are those of the simulator
 (Verilator) in the mutant run described below, 13.8 s for all eleven against a budget of 40 s.
+The ``overrun`` run came after that run, and its time is from the sign-off bench run of
+2026-12-23 (``signoff run signoff/wabash_corr.toml --only design,bench``), in which all twelve
+passed. ``make tb-run`` took 21.5 s for the twelve on the same day.
 
 .. list-table::
    :header-rows: 1
@@ -88,6 +91,21 @@ The runs are the bench plusargs of ``design.json``. Each ends with ``BENCH PASS`
        read, a geometry write and read back, and samples captured on ``clk``.
      - 9
      - 0.0 s
+   * - ``overrun``, ``period_ns`` 11
+     - Six passes at a slow core clock outlast a block, and the block that completes during them
+       is dropped. ``OVERRUN`` and ``irq`` with the bit enabled and not, its clear, the filling
+       side kept, the dropped block's words under the next block's in the same side, ``TIME_NOW``
+       counting the dropped block, and contexts, history and accumulators against the model for
+       the blocks taken. Then five passes, which fit, so every block is taken and the banks swap.
+     - 841
+     - 2.0 s
+
+At the specified clock six passes (about 98,700 cycles) fit in a block of 106,000 cycles, so
+the overrun path needs a slower core clock. The ``overrun`` run gives its own ``+period_ns=11``
+ahead of the nominal one that ``make tb-run`` and sign-off append, and ``$value$plusargs`` takes
+the first match. The script's first command stops the run at any other period. The testbench
+derives the 11 ns. The run keeps ``RUN`` at 0 until the dropped block has passed, so it does not
+depend on the rule that a dropped block does not count towards ``INTERVAL``.
 
 ``make tb-run`` builds the bench and runs every run with its wall time. ``make tb-cases``
 regenerates ``tests/cases`` after the model's self-test.
@@ -141,9 +159,10 @@ tree with the core reset check of the ``time`` run added to the testbench:
 The lines and branches not reached are listed in the run's ``coverage/uncovered.txt``. They are
 the second entry of the context port's store buffer, the port waiting in its drain and load phases
 for a slot that the host or a reload holds, a boundary that neither stores nor loads, the unused
-phase code, the sequencer waiting on a dump still in the chain, a block that completes while the
-passes are busy (an overrun), and the time base's cycle count at its maximum, which needs blocks to
-stop arriving for 1.2 ms.
+phase code, the sequencer waiting on a dump still in the chain, and the time base's cycle count at
+its maximum, which needs blocks to stop arriving for 1.2 ms. That run also left a block that
+completes while the passes are busy (an overrun) unreached. The ``overrun`` run was added after
+these figures to reach it, and they do not include it.
 
 Surviving mutants
 -----------------

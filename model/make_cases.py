@@ -779,7 +779,117 @@ def resets():
     return sc
 
 
-SCENARIOS = [workload, review, context, accum, resets]
+# the overrun run's core clock, at which six passes outlast a block and five fit (see the testbench)
+OVERRUN_CLK_NS = 11.0
+
+
+def overrun():
+    """Six passes at a slow core clock outlast a block: the block that completes during them is
+    dropped with OVERRUN, the same side fills again and the passes take the next block. With one
+    pass fewer every block is taken again and the banks swap as usual."""
+    sc = Scenario("overrun", 606, clk_ns=OVERRUN_CLK_NS)
+    sc.expected_drops = [(0, 2)]
+    rng = sc.rng
+    sats = satellites(61, 6)
+    sc.add_stream_blocks(make_stream(sats, 5, 62))
+    running = list(range(m.RUNNING_SLOTS))
+    busy_slots = [pass_index * m.LANES + lane for pass_index in range(m.PASSES) for lane in (0, 3)]
+    light_slots = [slot for slot in busy_slots if slot < (m.PASSES - 1) * m.LANES]
+    contexts = {}
+    for index, slot in enumerate(running):
+        contexts[slot] = sats[index % 6].context(0, early_offset=rng.choice([0, 0, 1, -1]),
+                                                 carrier_offset=rng.uniform(-30, 30),
+                                                 reserved=rng.getrandbits(8))
+
+    def sample_word(block, word):
+        return m.pack_samples(sc.stream[block - 1][16 * word:16 * word + 16])[0]
+
+    sc.core_period()
+    sc.chip_reset(200)
+    sc.label("overrun reset")
+    sc.read(REG(m.REG_ID))
+    sc.align(0, side=0)
+    sc.label("overrun setup")
+    common_setup(sc, 1, 4, run=0, irq_enable=0b0011)
+    for word in range(3):
+        write_slot_words(sc, word, running, [contexts[slot][word] for slot in running])
+    write_predictions(sc, {epoch: random_word(rng) for epoch in slot_epochs(contexts)})
+    preset_history(sc, rng, 0, len(running))
+    for bank in (0, 1):
+        preset_acc(sc, rng, bank, 0, len(running))
+
+    sc.wait_edge(1, 200)
+    sc.write(REG(m.REG_CHAN_ENABLE), sum(1 << slot for slot in busy_slots))
+
+    # block 1 completes on side 1 and its six passes run past the end of block 2
+    sc.wait_edge(2, 5800)
+    sc.label("six passes of block 1")
+    sc.read_expect(REG(m.REG_STATUS), 0b0100)
+    sc.read_expect(REG(m.REG_TIME_NOW), 2, mask=m.MASK32)
+    sc.read(REG(m.REG_IRQ_STATUS))
+    sc.expect_irq(0)
+
+    sc.wait_edge(3, 500)
+    sc.label("block 2 dropped")
+    sc.read_expect(REG(m.REG_STATUS), 0b0100)
+    sc.read_expect(REG(m.REG_TIME_NOW), 3, mask=m.MASK32)
+    sc.read(REG(m.REG_IRQ_STATUS))
+    sc.expect_irq(1)
+    sc.write(REG(m.REG_IRQ_ENABLE), 0b0001)
+    sc.read(REG(m.REG_IRQ_STATUS))
+    sc.expect_irq(0)
+    sc.write(REG(m.REG_IRQ_STATUS), 0b0010)
+    sc.read(REG(m.REG_IRQ_STATUS))
+    sc.write(REG(m.REG_IRQ_ENABLE), 0b0011)
+    sc.expect_irq(0)
+
+    # side 0 holds the start of block 3 over the rest of the dropped block 2, side 1 holds block 1
+    sc.wait_edge(3, 3000)
+    sc.label("block 3 fills side 0")
+    sc.read_expect(REG(m.REG_STATUS), 0b0000)
+    for side, block, word in ((0, 3, 0), (0, 3, 1), (0, 2, 1000), (0, 2, 1022), (1, 1, 0), (1, 1, 1022)):
+        sc.read_expect(m.region_address(m.REGION_SB, (side << 10) | word), sample_word(block, word))
+    read_slot_words(sc, 1, 0, len(running))
+    read_slot_words(sc, 2, 0, len(running))
+    read_acc(sc, 0, 0, len(running))
+    read_history(sc, 0, len(running))
+    sc.read(REG(m.REG_ACC_STATUS))
+    sc.read(REG(m.REG_ACC_VALID))
+    sc.label("five passes")
+    sc.write(REG(m.REG_CHAN_ENABLE), sum(1 << slot for slot in light_slots))
+    sc.write(REG(m.REG_CONTROL), 1)
+
+    # blocks 3 and 4 are each taken as they complete, and each ends an interval
+    sc.wait_edge(5, 1500)
+    sc.label("block 4 taken")
+    sc.read_expect(REG(m.REG_STATUS), 0b0100)
+    sc.read_expect(REG(m.REG_TIME_NOW), 5, mask=m.MASK32)
+    sc.read(REG(m.REG_IRQ_STATUS))
+    sc.expect_irq(1)
+    sc.write(REG(m.REG_IRQ_STATUS), 0b0001)
+    sc.read(REG(m.REG_IRQ_STATUS))
+    sc.expect_irq(0)
+    sc.read(REG(m.REG_ACC_STATUS))
+    sc.read(REG(m.REG_ACC_VALID))
+    read_acc(sc, 0, 0, len(running))
+    sc.timing(0b001, pass_cycles=m.SAMPLES_PER_BLOCK, reload_bound=120)
+
+    sc.wait_edge(6, 1500)
+    sc.label("block 5 taken")
+    sc.read_expect(REG(m.REG_STATUS), 0b0101)
+    sc.read_expect(REG(m.REG_TIME_NOW), 6, mask=m.MASK32)
+    sc.read(REG(m.REG_IRQ_STATUS))
+    sc.expect_irq(1)
+    sc.read(REG(m.REG_ACC_STATUS))
+    sc.read(REG(m.REG_ACC_VALID))
+    read_acc(sc, 1, 0, len(running))
+    read_slot_words(sc, 1, 0, len(running))
+    read_slot_words(sc, 2, 0, len(running))
+    sc.end()
+    return sc
+
+
+SCENARIOS = [workload, review, context, accum, resets, overrun]
 
 
 def write_hex(path, words, width=16):

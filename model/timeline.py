@@ -9,7 +9,6 @@ import wabash_model as m
 CLK_NS = 9.433
 FE_NS = 61.09
 SPI_NS = 40.0
-PASS_NS = m.SAMPLES_PER_BLOCK * CLK_NS
 BLOCK_NS = m.SAMPLES_PER_BLOCK * FE_NS
 
 # latencies, generous against the specification's bounds
@@ -39,6 +38,7 @@ OP_ABORT_WRITE = 0x0F
 OP_ABORT_READ = 0x10
 OP_FE_MARK = 0x11
 OP_RESET_IN_WRITE = 0x12
+OP_CORE_PERIOD = 0x13
 
 SCRIPT_MAGIC = 0x5741425353430001
 
@@ -118,8 +118,10 @@ class Epoch:
 
 
 class Scenario:
-    def __init__(self, name, seed):
+    def __init__(self, name, seed, clk_ns=CLK_NS):
         self.name = name
+        self.clk_ns = clk_ns
+        self.expected_drops = None
         self.rng = random.Random(seed)
         self.commands = []
         self.t = 0.0
@@ -166,6 +168,10 @@ class Scenario:
         return self.epochs[-1]
 
     # commands
+
+    def core_period(self):
+        """The bench checks that its core clock is the one that the expected values are for."""
+        self.commands.append(Command(OP_CORE_PERIOD, round(self.clk_ns * 1000)))
 
     def label(self, text):
         raw = text.encode("ascii")[:24].ljust(24, b" ")
@@ -358,7 +364,7 @@ class Scenario:
         self.host_events.append(Event(edge, edge + REGISTER_LATENCY, "commit", name="commit"))
 
     def _core_reset_event(self, edge):
-        self.resets.append(("core", edge, edge + REGISTER_LATENCY + (RESET_CYCLES + 40) * CLK_NS))
+        self.resets.append(("core", edge, edge + REGISTER_LATENCY + (RESET_CYCLES + 40) * self.clk_ns))
         self.aiding_history.append((edge, 0))
 
     # stream
@@ -395,6 +401,13 @@ class Simulator:
         self.reload_free_lo = -math.inf
         self.last_commit = -math.inf
         self.last_reload_cycles = 0
+        self.clk_ns = scenario.clk_ns
+        self.pass_ns = m.SAMPLES_PER_BLOCK * scenario.clk_ns
+        # passes of a block: running, the earliest end of the running pass, the latest end of the last
+        self.busy = False
+        self.busy_lo = -math.inf
+        self.idle_from = -math.inf
+        self.dropped = []
 
     def fail(self, text):
         raise ScenarioError(f"{self.scenario.name}: {text}")
@@ -446,6 +459,9 @@ class Simulator:
                 break
             if event.apply is not None:
                 event.apply(self.chip)
+        expected = scenario.expected_drops
+        if expected is not None and self.dropped != expected:
+            self.fail(f"blocks dropped {self.dropped}, the scenario expects {expected}")
 
     # block schedule
 
@@ -468,7 +484,7 @@ class Simulator:
                     lo = last - EPOCH_SKEW
                     hi = last + BLOCK_DONE_LATENCY + EPOCH_SKEW
                     event = Event(lo, hi, "seq", name=f"block {block} done",
-                                  apply=self.block_done_action(lo, hi, samples, block))
+                                  apply=self.block_done_action(lo, hi, samples, block, epoch))
                     event.reads = (("block",),)
                     self.add(event, check=False)
                 block += 1
@@ -480,8 +496,23 @@ class Simulator:
                 return True
         return False
 
-    def block_done_action(self, lo, hi, samples, block):
+    def block_done_action(self, lo, hi, samples, block, epoch):
+        """A block that completes while the passes of the one before still run is dropped and sets
+        OVERRUN; otherwise its passes start."""
         def apply(chip):
+            if self.busy:
+                if self.busy_lo <= hi:
+                    self.fail(f"block {block} completes at {lo:.0f} to {hi:.0f} ns, and the passes "
+                              f"before it may end from {self.busy_lo:.0f} ns")
+                self.dropped.append((self.scenario.epochs.index(epoch), block))
+                self.add(Event(lo, hi, "seq", writes=[("accstate",)], name=f"block {block} dropped",
+                               apply=lambda chip: setattr(chip, "irq_status", chip.irq_status | 2)))
+                return
+            if self.idle_from > lo:
+                self.fail(f"block {block} completes from {lo:.0f} ns, and the passes before it may "
+                          f"run until {self.idle_from:.0f} ns")
+            self.busy = True
+            self.busy_lo = lo
             self.pass_decision(0, lo, hi + 1500.0, samples, block, first=True)
         return apply
 
@@ -506,8 +537,9 @@ class Simulator:
 
     def start_pass(self, pass_index, slots, lo, hi, samples, block):
         loaded = {}
-        store_lo = lo + PASS_NS
-        store_hi = hi + PASS_NS + BOUNDARY_SLACK
+        store_lo = lo + self.pass_ns
+        store_hi = hi + self.pass_ns + BOUNDARY_SLACK
+        self.busy_lo = store_lo
         self.release_dumps(lo, store_hi)
         hit = self.reset_overlaps(lo, store_hi)
         for slot in slots:
@@ -584,6 +616,8 @@ class Simulator:
                        name=f"dump slot {slot}"))
 
     def finish_block(self, lo, hi):
+        self.busy = False
+        self.idle_from = hi + DRAIN_TAIL
         dumps = self.pending_dumps
         self.pending_dumps = []
         last_hi = hi
@@ -604,8 +638,8 @@ class Simulator:
     def add_commit(self, commit):
         """Commits cross the same path, so the gap between two of them is the SPI gap."""
         gap = commit.lo - self.last_commit
-        overrun = gap + 40.0 < self.last_reload_cycles * CLK_NS
-        if not overrun and gap < (self.last_reload_cycles + 60) * CLK_NS + REGISTER_LATENCY:
+        overrun = gap + 40.0 < self.last_reload_cycles * self.clk_ns
+        if not overrun and gap < (self.last_reload_cycles + 60) * self.clk_ns + REGISTER_LATENCY:
             self.fail(f"commit at {commit.lo:.0f} ns may or may not meet the reload before it")
         lo = max(commit.lo, self.reload_free_lo)
         hi = max(commit.hi, self.reload_free)
@@ -629,8 +663,8 @@ class Simulator:
 
         self.add(Event(lo, hi, "reload", reads=registers, apply=start, name="reload start"))
         for index, slot in enumerate(aided):
-            slot_lo = lo + 2 * index * CLK_NS
-            slot_hi = hi + (2 * index + 60) * CLK_NS
+            slot_lo = lo + 2 * index * self.clk_ns
+            slot_hi = hi + (2 * index + 60) * self.clk_ns
 
             def write(chip, slot=slot):
                 geometry = chip.ctx[(3 << 6) | slot]
@@ -646,8 +680,8 @@ class Simulator:
             reads = [("ctx", (3 << 6) | slot), ("reg", m.REG_RATE_BASE), ("reg", m.REG_RATE_SCALE)]
             self.add(Event(slot_lo, slot_hi, "reload", reads=reads, writes=[("ctx", slot)], apply=write,
                            name=f"reload slot {slot}"))
-        self.reload_free = hi + (2 * len(aided) + 60) * CLK_NS
-        self.reload_free_lo = lo + 2 * len(aided) * CLK_NS
+        self.reload_free = hi + (2 * len(aided) + 60) * self.clk_ns
+        self.reload_free_lo = lo + 2 * len(aided) * self.clk_ns
         self.last_commit = commit.lo
         self.last_reload_cycles = 2 * len(aided)
 
@@ -667,4 +701,6 @@ class Simulator:
                         continue
                     event.dead = True
             self.pending_dumps = []
+            self.busy = False
+            self.idle_from = stop
         return apply

@@ -77,6 +77,7 @@ module tb_wabash_corr;
   localparam int OP_ABORT_READ = 8'h10;
   localparam int OP_FE_MARK = 8'h11;
   localparam int OP_RESET_IN_WRITE = 8'h12;
+  localparam int OP_CORE_PERIOD = 8'h13;
 
   // Pins
 
@@ -609,12 +610,37 @@ module tb_wabash_corr;
           reset_in_write(a[23:0], int'(b[31:0]), real'(b[63:32]), int'(c), pc);
           pc += int'(b[31:0]);
         end
+        OP_CORE_PERIOD: begin
+          core_period_check(real'(a) / 1000.0);
+        end
         default: begin
           fail($sformatf("unknown script operation %02h at word %0d", op_word[7:0], pc - 4));
           finish_run();
         end
       endcase
     end
+  endtask
+
+  // A case made for another core clock than the nominal one (the overrun run) names its period,
+  // and the run gives that period in its own +period_ns. $value$plusargs takes the first match,
+  // so it wins over the nominal one that make tb-run and sign-off append. The check stops a run
+  // at any other period, since the case's timing and expected values would not hold there.
+  //
+  // The overrun run uses 11 ns. A block is 16,368 samples of 61.09 ns, 999.9 us. Six passes take
+  // at least 6 x 16,368 = 98,208 cycles, 926 us at 9.433 ns but 1,080 us at 11 ns, so they outlast
+  // the next block by 80 us (7,300 cycles) and it is dropped. With six boundaries of 64 cycles
+  // and the last store, about 98,700 cycles, they end more than 900 us before the block after it.
+  // Five passes take at most about 82,200 cycles, 904 us, so every block is taken again. At 11 ns
+  // the worst host read, 39 cycles (429 ns) plus 120 ns back, stays within the 560 ns of dummy
+  // clocks.
+  task automatic core_period_check(input real period);
+    checks++;
+    if (clk_period < period - 0.0005 || clk_period > period + 0.0005) begin
+      fail($sformatf("%s.script.hex is for a core clock of %0.3f ns, the run has %0.3f ns (+period_ns)",
+                     test_name, period, clk_period));
+      finish_run();
+    end
+    $display("%s: core clock %0.3f ns", now_text(), clk_period);
   endtask
 
   task automatic reset_in_write(input logic [23:0] address, input int count, input real low_time,
@@ -1738,7 +1764,7 @@ module tb_wabash_corr;
     void'($value$plusargs("seed=%d", seed));
     $display("test %s seed %0d", test_name, seed);
     case (test_name)
-      "workload", "review", "context", "accum", "resets": begin
+      "workload", "review", "context", "accum", "resets", "overrun": begin
         load_files();
         run_script();
       end
