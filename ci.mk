@@ -3,10 +3,12 @@
 CI_DIR := build/ci
 SIGNOFF_CONFIG := signoff/wabash_corr.toml
 
-.PHONY: ci ci-model ci-function ci-flow ci-constraints-bad ci-equivalence ci-early ci-floorplan ci-ports
+.PHONY: ci ci-model ci-function ci-eco-function ci-flow ci-constraints-bad ci-equivalence ci-early ci-floorplan \
+  ci-ports
 
-ci: tools-check ci-model ci-function ci-flow ci-constraints-bad ci-equivalence ci-early ci-floorplan ci-ports
-	@echo "ci: 8 passed, 0 failed"
+ci: tools-check ci-model ci-function ci-eco-function ci-flow ci-constraints-bad ci-equivalence ci-early ci-floorplan \
+  ci-ports
+	@echo "ci: 9 passed, 0 failed"
 
 # Reference model self-test, and the committed cases equal to what the generator writes now
 ci-model:
@@ -18,6 +20,10 @@ ci-model:
 # mutants
 ci-function:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+# The same function checks on the patched copy of the late change
+ci-eco-function: eco-src
+	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(CI_DIR)/eco-function
 
 # Synthesis through global placement and legalization. The place stage stops on an unconstrained
 # endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply.
@@ -49,14 +55,16 @@ ci-ports: port-drive port-drive-bad
 # Whole sign-off, outside CI: the flow from the RTL to GDS, the sign-off command on every check,
 # mode and corner, and the project's own scripts. Every step runs, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/wabash_corr
+# --record renews runs/signoff.csv from a whole run
+SIGNOFF_FLAGS ?=
 STRAP_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef sg13g2_stdcell.lef \
   sg13g2_io.lef bondpad_70x70.lef RM_IHPSG13_1P_1024x64_c2_bm_bist.lef \
   RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
 
 .PHONY: signoff
-signoff: gds
+signoff: gds eco-gds
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-shift DFT_NETLIST=$(PNR_DIR)/6_final.v || status=1; \
 	$(MAKE) xprop || status=1; \
 	$(MAKE) clock-report CLOCK_DB=$(PNR_DIR)/6_final.odb CLOCK_WIRES=extracted || status=1; \
@@ -65,7 +73,10 @@ signoff: gds
 	$(MAKE) check-views || status=1; \
 	$(MAKE) utilization || status=1; \
 	$(MAKE) strap-current || status=1; \
-	echo "signoff: own scripts and sign-off done, status $$status"; \
+	echo "signoff: frozen chip done, status $$status"; \
+	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) eco-checks || status=1; \
+	echo "signoff: own scripts and sign-off of the frozen chip and the ECO done, status $$status"; \
 	exit $$status
 
 # Strap current and utilization must fail on bad inputs: currents twenty times those of the IR
@@ -147,6 +158,7 @@ views: $(PNR_DIR)/6_final.odb flow/views.tcl $(FUNC_SDC)
 	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_SPEF_DIR=$(VIEWS_SPEF_DIR) VIEW_CORNER=$$corner $(PNR) flow/views.tcl \
 	    > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -5 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done
+	cp $(SHIFT_SDC) $(VIEWS_DIR)/wabash_corr_shift.sdc
 	ls -l $(VIEWS_DIR)
 
 # Hand-off views held against the routed layout

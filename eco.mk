@@ -76,3 +76,43 @@ $(ECO_GDS_DIR)/wabash_corr.png: $(ECO_GDS_DIR)/wabash_corr.gds flow/gds.py
 eco-equivalence: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory equivalence EQ_NETLIST=$(ECO_PNR_DIR)/6_final.v EQ_NAME=eco_final \
 	  SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)"
+
+# Outline, pins, SRAMs and pad ring of the ECO layout against the frozen one
+.PHONY: eco-places eco-places-bad
+eco-places: $(ECO_PNR_DIR)/6_final.def scripts/check_eco_places.py
+	python3 scripts/check_eco_places.py --frozen $(PNR_DIR)/6_final.def --eco $(ECO_PNR_DIR)/6_final.def
+
+# The same check must fail on a copy of the ECO layout with u_acc mirrored
+eco-places-bad: $(ECO_PNR_DIR)/6_final.def scripts/check_eco_places.py
+	@mkdir -p $(ECO_DIR)/bad
+	sed -E '/^ *- u_core\.u_acc\.u_ram /s/\) N ;/) FS ;/' $(ECO_PNR_DIR)/6_final.def > $(ECO_DIR)/bad/6_final_acc_flipped.def
+	! python3 scripts/check_eco_places.py --frozen $(PNR_DIR)/6_final.def \
+	  --eco $(ECO_DIR)/bad/6_final_acc_flipped.def > $(ECO_DIR)/bad/places.log 2>&1
+	grep -q "^FAIL macros and pad-ring cells in their frozen place .* moved or missing: u_core.u_acc.u_ram" \
+	  $(ECO_DIR)/bad/places.log
+	@echo "eco-places-bad: the check failed on the mirrored u_acc, as it must"
+
+# The project's own checks on the ECO database. Each recursive make holds the ECO layout as made,
+# since the layout rules of the Makefile would otherwise try to rebuild it stage by stage.
+ECO_KEEP := -o $(ECO_PNR_DIR)/6_final.odb -o $(ECO_PNR_DIR)/6_final.def
+ECO_VIEWS_DIR := $(ECO_DIR)/views
+.PHONY: eco-checks eco-views eco-check-views
+eco-checks:
+	@status=0; \
+	$(MAKE) --no-print-directory $(ECO_KEEP) scan-shift DFT_NETLIST=$(ECO_PNR_DIR)/6_final.v \
+	  DFT_SCAN_LOG=$(ECO_PNR_DIR)/logs/6_eco.log DFT_DIR=$(ECO_DIR)/dft || status=1; \
+	$(MAKE) --no-print-directory xprop DFT_RTL="$(ECO_RTL)" DFT_DIR=$(ECO_DIR)/dft || status=1; \
+	$(MAKE) --no-print-directory $(ECO_KEEP) clock-report PNR_DIR=$(ECO_PNR_DIR) \
+	  CLOCK_DB=$(ECO_PNR_DIR)/6_final.odb CLOCK_WIRES=extracted || status=1; \
+	$(MAKE) --no-print-directory $(ECO_KEEP) utilization UTILIZATION_DEF=$(ECO_PNR_DIR)/6_final.def || status=1; \
+	$(MAKE) --no-print-directory $(ECO_KEEP) strap-current PNR_DIR=$(ECO_PNR_DIR) SIGNOFF_OUT=$(ECO_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory eco-places || status=1; \
+	$(MAKE) --no-print-directory eco-equivalence || status=1; \
+	$(MAKE) --no-print-directory eco-check-views || status=1; \
+	echo "eco-checks: status $$status"; \
+	exit $$status
+
+# Hand-off views of the chip as delivered, from the ECO database and sign-off's extraction of it
+eco-views eco-check-views: eco-%:
+	$(MAKE) --no-print-directory $(ECO_KEEP) $* PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
+	  VIEWS_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics

@@ -11,8 +11,9 @@ set cell_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32
 set pad_suffix [dict get {slow slow_1p08V_3p0V_125C typ typ_1p2V_3p3V_25C fast fast_1p32V_3p6V_m40C} $corner]
 set sram_suffix [dict get {slow slow_1p08V_125C typ typ_1p20V_25C fast fast_1p32V_m55C} $corner]
 
-# Sign-off's extraction of this corner, max RC at slow and min RC at fast. A missing file stops
-# the run, because a model timed with another corner's wires would pass for this one.
+# Sign-off's extraction of this corner. Its capacitance is scaled by 1.12 at slow and 0.88 at fast,
+# and its resistance is nominal at every corner. A missing file stops the run, because a model
+# timed with another corner's wires would pass for this one.
 if {![info exists ::env(VIEWS_SPEF_DIR)]} {
   error "views: VIEWS_SPEF_DIR is not set (the folder of sign-off's parasitics)"
 }
