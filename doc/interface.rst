@@ -466,8 +466,8 @@ it never clamps and never sets the flag, and a word that starts from zero can cl
 slot's 14,578th dump of the interval. That takes an ``INTERVAL`` of at least 14,578 blocks, or
 ``RUN`` at 0, or a preset. A host write into the live bank is a preset: the slot's next dump adds
 to it, provided the slot has already had its first dump of the interval. Before that dump the
-write is overwritten and sets nothing. To preset a word, wait two blocks after ``INTERVAL_DONE``
-with the slot enabled and write well before the next swap.
+write is overwritten and sets nothing. A preset therefore takes effect when it lands after the
+slot's first dump of the interval and before the dump that is to add to it.
 
 ``ACC_OVERFLOW`` (0x22) holds the flags, bit ``s`` for slot ``s``. Bits from ``6 * LANES`` to 63
 read 0 and ignore writes. The register is write-1-to-clear: a write clears each flag whose bit is
@@ -731,7 +731,8 @@ Resets
      - SRAM contents
      - 100 ns; the first transaction may start 200 ns after ``rst_n`` rises
    * - ``RESET.CORE_RESET``
-     - the ``clk`` domain: registers, sequencer, lanes, projection, accumulation, time base
+     - the ``clk`` domain: registers, sequencer, lanes, projection, accumulation (with the overflow
+       flags of the late change), time base
      - the front end, the SPI domain, the crossing toggles and held words, SRAM contents
      - 64 ``clk`` cycles, timed by the chip
    * - ``RESET.FE_RESET`` = 1

@@ -230,3 +230,103 @@ the specification allows, so no pin-level test can catch them.
 A white-box assertion would not be legitimate for any of these. Mutants 3, 15, 30, 93, 94 and
 102 change redundant logic whose behaviour the specification does not state, and mutants 5 and 106
 change only power. The testbench also must not reach inside the design.
+
+Late change
+-----------
+
+The late change makes the coherent sums saturate and gives each slot a sticky overflow flag. It is
+verified on the patched copy of the sources that ``make eco-src`` builds in ``build/eco/src``, with
+the same testbench and model as the frozen chip plus two patches. ``eco/model.patch`` makes the
+model clamp every add of a dump to the 32-bit range, keep the flags with their write-1-to-clear
+and reset rules, and read 1 in ``ACC_STATUS`` bit 1, and adds unit checks of these to
+``model/test_model.py``. It also adds ``model/saturation_cases.py``, which writes two more scripts.
+``eco/tb.patch`` carries those scripts, the other six scripts as the patched model writes them, and
+three changes to the testbench:
+
+- A run may play one more script after its own (``+then=NAME``), from that script's own ``rst_n``
+  and with a fresh watchdog. Sign-off allows twelve runs and the frozen bench has twelve, so the
+  two new scripts play after the ``accum`` and ``resets`` scripts in those runs.
+- The reset checks expect ``ACC_STATUS`` bit 1 set.
+- The bench finds ``tests/cases`` beside its own folder (from ``__FILE__``), not in the working
+  directory. Sign-off runs the bench from the project's root, where ``tests/cases`` holds the
+  frozen chip's scripts, so the copy's runs read theirs from ``build/eco/src/tests/cases``.
+
+No run integrates long enough to reach a bound from zero (14,578 dumps), so the scripts preset
+words of the live bank over SPI after the slot's first dump of the interval, with ``RUN`` at 0, as
+the specification allows. The generator computes each slot's next sums with the model and writes
+each preset so that the exact result lies 1 to ``|sum|`` beyond a bound, or exactly on it. No
+memory is preloaded behind the pins. While the model plays a script, the generator also checks that
+every planned clamp, bound and flag is the value that the script reads, and stops on a plan that
+does not hold.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 64 9 9
+
+   * - Script (run)
+     - What it checks
+     - Checks
+     - Time
+   * - ``saturation`` (``accum``)
+     - Twelve slots in two passes. Words at and next to the bounds written before each slot's
+       first dump are overwritten and set nothing. Presets then take I and Q of the early, prompt
+       and late taps past the upper and the lower bound (one by exactly 1), and one slot's words
+       exactly onto both bounds, which sets nothing. The next dumps keep clamped words on their
+       bound or move them off by exactly the sum. Flags set by the first clamping dump, clear in
+       every slot without a clamp, and held across a dump without a clamp, with ``RUN`` at 0 and
+       across a bank swap. Write-1-to-clear with zeros and bits 36 to 63 written, a clear before a
+       clamping dump (the flag is set again) and after it (the flag stays clear), and the value
+       read written back. ``IRQ_STATUS`` and ``irq`` with all four enables set and flags set.
+       Presets into the new live bank after the swap, overwritten by the first dump.
+     - 340
+     - 3.9 s
+   * - ``saturation_resets`` (``resets``)
+     - Flags set by clamping dumps of four of six slots, kept by ``FE_RESET`` and cleared by
+       ``rst_n``, then set again and cleared by ``CORE_RESET``. ``ACC_STATUS`` after each reset.
+     - 88
+     - 3.8 s
+
+The times are those of the whole run (the frozen script and the new one) in the sign-off bench
+run of 2026-12-23 on the patched copy (``signoff run signoff/wabash_corr_eco.toml --only
+lock,design,bench``), in which all twelve runs passed in 19.9 s of simulation. The other ten runs
+are unchanged. Their scripts, written again by the patched model, differ from the frozen ones only
+in the twelve reads of ``ACC_STATUS``. The largest exact add in them is 88,582 (``workload``), so
+none of their sums comes near a bound.
+
+Coverage and mutants were measured on the patched copy by ``signoff run
+signoff/wabash_corr_eco.toml -j 3 --only lock,design,bench,coverage,mutants`` on 2026-12-23, working
+tree on top of a33fcf2 (the patches then differed from these only in comments and in
+``tests/cases/README.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Bar
+   * - Lines
+     - 99.4% (1,340 of 1,348)
+     - 90%
+   * - Branches
+     - 98.8% (586 of 593)
+     - 90%
+   * - Mutants, all modules
+     - 27 of 30 caught (90%), one more proved equivalent and replaced
+     - 85%
+   * - Mutants, control logic
+     - 16 of 20 caught (80%)
+     - 70%
+
+The accumulation unit has no line or branch left unreached. Those not reached are the places in
+the context port, the sequencer and the time base listed for the frozen chip above. Three mutants
+of the draw fell in the change's own logic (a clamp register inverted, the flag set stuck at 0 and
+the clamp registers' load condition stuck at 0), and all three were caught, the last two by the
+``saturation`` script. The seven survivors are the frozen chip's survivors 3, 5, 15, 93, 94, 102
+and 106 above, numbered 3, 5, 15, 93, 94, 103 and 107 in this run, with the same reasons. The one in
+the accumulation unit, 94, is the history address loaded in every cycle but step 2, which no
+operation at the pins can tell apart. The frozen chip's survivor 30 was not drawn.
+
+The specification's rule that a set and a clear meeting in one cycle leave the flag set is not
+tested, because the unit serves the host only between dumps and no host access can reach that
+cycle. The scripts clear a flag only well before or well after a clamping dump. Sign-off's
+gate-level runs and the four-state runs were not made on the patched copy.
