@@ -74,6 +74,7 @@ signoff: gds eco-gds
 	$(MAKE) utilization || status=1; \
 	$(MAKE) strap-current || status=1; \
 	echo "signoff: frozen chip done, status $$status"; \
+	$(MAKE) $(ECO_KEEP) eco-removed || status=1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	echo "signoff: own scripts and sign-off of the frozen chip and the ECO done, status $$status"; \

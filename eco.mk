@@ -24,7 +24,7 @@ ECO_DESIGN_PATHS := import json, sys; \
   d["model"] = root + "/" + d["model"]; \
   json.dump(d, open(root + "/design.json", "w"), indent=2)
 
-.PHONY: eco-src eco-synth eco eco-gds eco-equivalence
+.PHONY: eco-src eco-synth eco eco-cones-bad eco-gds eco-equivalence
 
 eco-src: $(ECO_SRC)/design.json
 
@@ -44,14 +44,40 @@ eco-synth: $(ECO_SRC)/design.json
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL_FILES="$(ECO_RTL)"
 
 # The ECO script on the frozen routed database: the patched netlist's changed cones go in, the
-# dead logic goes out, and the result is routed, filled and written as 6_final in its own folder
+# dead logic goes out, and the result is routed, filled and written as 6_final in its own folder.
+# The patch comes from both netlists: the changed registers' fan-in cones, cut at frozen nets that
+# the prover shows equal, with the frozen chip's DEF for starting places.
+ECO_PATCH := $(ECO_PNR_DIR)/eco_patch.tcl
+ECO_FROZEN_NETLIST := $(PNR_DIR)/6_final.v
+ECO_FROZEN_DEF := $(PNR_DIR)/6_final.def
+
 eco: $(ECO_PNR_DIR)/6_final.odb
 
-$(ECO_PNR_DIR)/6_final.odb: $(FROZEN_DB) $(ECO_NETLIST) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/eco.tcl
+$(ECO_PATCH): $(ECO_FROZEN_NETLIST) $(ECO_FROZEN_DEF) $(ECO_NETLIST) scripts/eco_cones.py scripts/eco_netlist.py
+	@mkdir -p $(ECO_PNR_DIR)/logs $(ECO_PNR_DIR)/reports
+	python3 -B scripts/eco_cones.py --frozen $(ECO_FROZEN_NETLIST) --frozen-def $(ECO_FROZEN_DEF) \
+	  --patched $(ECO_NETLIST) --liberty $(SLOW_LIBS) \
+	  --lef $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(SRAM_MASTERS))) \
+	  --output $@ --report $(ECO_PNR_DIR)/reports/eco_cones.txt --work $(ECO_PNR_DIR)/prover \
+	  2>&1 | tee $(ECO_PNR_DIR)/logs/eco_cones.log
+
+# The cone script's own check must fail when an endpoint that changes is left off its list: the
+# register read mux changes only at the ACC_OVERFLOW and ACC_STATUS addresses, which random
+# patterns do not reach.
+eco-cones-bad: $(ECO_FROZEN_NETLIST) $(ECO_FROZEN_DEF) $(ECO_NETLIST) scripts/eco_cones.py scripts/eco_netlist.py
+	@mkdir -p $(ECO_DIR)/bad
+	! python3 -B scripts/eco_cones.py --frozen $(ECO_FROZEN_NETLIST) --frozen-def $(ECO_FROZEN_DEF) \
+	  --patched $(ECO_NETLIST) --liberty $(SLOW_LIBS) --omit 'u_core.u_accumulation_unit.accu_read_data[*]$$*' \
+	  --output $(ECO_DIR)/bad/eco_patch.tcl --report $(ECO_DIR)/bad/eco_cones.txt --work $(ECO_DIR)/bad/prover \
+	  > $(ECO_DIR)/bad/eco_cones.log 2>&1
+	grep -q 'not listed: u_core.u_accumulation_unit.accu_read_data' $(ECO_DIR)/bad/eco_cones.log
+	@echo "eco-cones-bad: the cone check failed on the shortened endpoint list, as it must"
+
+$(ECO_PNR_DIR)/6_final.odb: $(FROZEN_DB) $(ECO_PATCH) $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/eco.tcl
 	@mkdir -p $(ECO_PNR_DIR)/logs
 	@rm -f $@
 	@start=$$(date +%s); \
-	RESULTS_DIR=$(ECO_PNR_DIR) FROZEN_DB=$(FROZEN_DB) ECO_NETLIST=$(ECO_NETLIST) \
+	RESULTS_DIR=$(ECO_PNR_DIR) FROZEN_DB=$(FROZEN_DB) ECO_NETLIST=$(ECO_NETLIST) ECO_PATCH=$(ECO_PATCH) \
 	  $(PNR) flow/eco.tcl 2>&1 | tee $(ECO_PNR_DIR)/logs/6_eco.log && \
 	echo "eco: $$(( $$(date +%s) - start )) s" | tee -a $(ECO_PNR_DIR)/logs/run_times.txt
 	@test -f $@
@@ -116,3 +142,9 @@ eco-checks:
 eco-views eco-check-views: eco-%:
 	$(MAKE) --no-print-directory $(ECO_KEEP) $* PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \
 	  VIEWS_SPEF_DIR=$(ECO_SIGNOFF_OUT)/parasitics
+
+# The frozen cells that the ECO removed, listed as exceptions of its sign-off's [frozen] table
+.PHONY: eco-removed
+eco-removed: $(ECO_PNR_DIR)/6_final.def scripts/eco_removed.py
+	python3 scripts/eco_removed.py --frozen $(PNR_DIR)/6_final.def --eco $(ECO_PNR_DIR)/6_final.def \
+	  --output signoff/wabash_corr_eco.removed.toml
