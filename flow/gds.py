@@ -118,7 +118,9 @@ def fill():
     # Metal2 to Metal5: 0.6 um bars along each layer's routing direction, 0.5 um apart and at
     # least 0.45 um from the layer's wires and cell shapes (MFil.c asks 0.42 um), so that they
     # fit between wires three free tracks apart. Macros and pads, dense already, are left out.
-    for layer, upright in ((10, True), (30, False), (50, True), (67, False)):
+    # Metal1 gets bars only 1 um clear of every cell: a window holding SRAM edges and the core's
+    # margin came out 0.04 % short of its 25 % with the kit's squares alone.
+    for layer, upright in ((8, False), (10, True), (30, False), (50, True), (67, False)):
         metal = db.Region()
         for datatype in (0, 2):
             index = layout.find_layer(layer, datatype)
@@ -132,6 +134,8 @@ def fill():
         # Long bars as arrays first. Short bars then go into the rectangles of what is left,
         # cut whichever way holds more of them.
         room = inner - blocks.sized(int(1 * um)) - metal.sized(int(0.2 * um))
+        if layer == 8:
+            room -= cells.sized(int(1 * um))
         width, long, short = 0.6, 2.6, 1.0
         size = (width, long) if upright else (long, width)
         bar = pattern(f"wabash_fill_metal_{layer}", [((layer, 22), (0.25, 0.25, 0.25 + size[0], 0.25 + size[1]))])
