@@ -137,3 +137,92 @@ covers the case.
      - The 16 ns maximum counts from the falling edge of ``spi_sclk`` and the 2 ns minimum from the
        rising edge.
      - constraints/func.sdc; sign-off port budgets
+
+Review of the late change
+-------------------------
+
+The late change alters the accumulation unit, so its specification (the section on saturation and
+overflow flags in ``interface.rst``) had the same review before its RTL was written, by a reader
+with the requirements, the plan and the new section. The reader worked each case cycle by cycle
+through the frozen unit. The cases that held are listed with their tests too, because the tests
+were written for them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Case
+     - Severity
+     - Fix or finding
+     - Covered by
+   * - E1
+     - Two dumps of one slot back to back, and a dump right after a host write of the same word.
+       The next dump's first read comes five edges after the last write, so it reads the clamped
+       value.
+     - holds
+     - None needed.
+     - ``accum`` then ``saturation`` (further dumps on a clamped word)
+   * - E2
+     - A bank swap against a dump. A swap needs the unit idle, and the first dump after it writes
+       without reading, so it never clamps and the flag survives the swap.
+     - holds
+     - None needed.
+     - ``saturation`` (flag held across a swap, first dump of the next interval)
+   * - E3
+     - A clear and a set of the same slot in one cycle cannot happen, because a set needs a dump
+       and a clear needs the host's grant between dumps. The text's outcome for a meeting cannot
+       be observed.
+     - minor
+     - The text states the order a host sees. The RTL lets the set win if both ever meet.
+     - ``saturation`` (clear before and after a clamping dump); the meeting itself is not
+       reachable from the pins
+   * - E4
+     - A flag read, set again and then cleared by the write-back is lost, and nothing promises that
+       it shows again.
+     - minor
+     - The text says the second clamp is not reported again.
+     - ``saturation`` (read, write back, exact flags cleared)
+   * - E5
+     - Flags belong to slots, not banks, so a host that reads late can blame the wrong interval.
+     - moderate
+     - The text gives the rule: read and clear within 14,577 blocks of ``INTERVAL_DONE``, the
+       fewest dumps after which a word of the new interval can clamp.
+     - interface.rst, saturation section
+   * - E6
+     - The clamp in the add's own cycle left 0.3 to 0.5 ns on the unit's longest path
+       (``step`` through the tap mux and the adder into ``acc_write_data``, +1.66 ns frozen).
+     - moderate
+     - The sum is registered unclamped with its clamp and direction. The clamp acts between that
+       register and the macro's data input, which had 8 ns to spare, and the flags are set from
+       the registered clamps a cycle later, still inside the dump.
+     - the ECO run's timing report (paths into ``acc_write_data``, the flags and ``u_acc``)
+   * - E7
+     - The text said that 1 s integrations overflow, but 1,000 blocks give at most 147,312,000,
+       6.9% of the range.
+     - minor
+     - The text gives the bound on a sum (147,312) and the threshold of 14,578 dumps.
+     - interface.rst, saturation section
+   * - E8
+     - A host preset written before the slot's first dump of the interval is overwritten by that
+       dump, against the first text.
+     - moderate
+     - The text says when a preset takes effect.
+     - ``saturation`` (presets before a first dump, after reset and after a swap)
+   * - E9
+     - The host could not tell the changed chip from the frozen one, whose ``ACC_OVERFLOW`` also
+       reads 0.
+     - minor
+     - ``ACC_STATUS`` bit 1 reads 1 in the changed chip.
+     - ``saturation_resets`` and the reset checks (``ACC_STATUS`` after each reset)
+   * - E10
+     - Resets: ``core_rst_n`` holds both chip and core reset, so the flags clear with the valid
+       flags, and the front-end reset does not reach them.
+     - holds
+     - The reset table names the flags.
+     - ``resets`` then ``saturation_resets``
+   * - E11
+     - The plan did not say how the new flops get their clock, scan and hold repair.
+     - minor
+     - The plan's section on the late change gives them.
+     - the ECO run's clock report and scan shift simulation

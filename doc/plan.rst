@@ -303,3 +303,30 @@ flop, so the SPI output flops are rising-edge flops on an inverted clock. They g
 chain, at the ``scan_in`` end: after a capture, a falling-edge flop that followed a rising-edge one
 would take that flop's new value half a cycle later and lose its own captured bit. No chain ends on
 a synchronizer's first stage, and the SRAMs are outside the chains.
+
+Late change
+-----------
+
+The late change (saturating coherent sums and a sticky overflow flag per slot, specified in
+``interface.rst``) is built as an ECO on the frozen routed chip, so the frozen RTL, scripts and
+database stay as they are and ``make`` still rebuilds them. The RTL, model and testbench changes
+are patches in ``eco/``, which ``make eco-src`` applies to a copy under ``build/eco/src``.
+
+In the RTL the sum of a dump is registered unclamped in ``acc_write_data``, as before, together
+with whether it left the 32-bit range and in which direction. The clamp sits between that
+register and ``u_acc``'s data input, which had about 8 ns to spare in the frozen chip, so the
+unit's longest path (the tap select, the adder and ``acc_write_data``, +1.66 ns frozen) gains
+nothing. The flags are set from the registered clamps one cycle later, still inside the dump, and
+read through the unit's own register mux. The change adds 40 flops: 36 flags and 4 clamp bits.
+
+The layout is changed by ``make eco`` as follows. A script compares every register, SRAM and pad
+input of the frozen and patched netlists and keeps every cone that it proves unchanged, so only
+the flags, the clamp bits, 36 bits of the read mux and ``u_acc``'s data inputs get new logic. Each
+new cone is cut where it meets a frozen net that is proved equal, and the frozen cells that only
+fed the old cones are removed. The new cells start beside the cells that they connect to, next to
+``u_acc`` in the south-east channel that the floorplan kept free, and legalization moves only them.
+The frozen leaf nets of the ``clk`` tree near ``u_acc`` are full (fanout 8), so the new flops get
+leaf buffers of their own, fed from the nearest net one level up, to stay within the 0.6 ns skew.
+The new flops are swapped for scan flops and threaded into the chain that passes ``u_acc``. Repair
+and hold fixing touch only new nets, the changed nets are routed again incrementally, and fill,
+checks and the GDS follow as for the frozen chip.
