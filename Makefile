@@ -102,9 +102,6 @@ $(GDS_DIR)/wabash_corr.png: $(GDS_DIR)/wabash_corr.gds flow/gds.py
 	klayout -zz -r flow/gds.py -rd step=picture -rd gds_file=$< -rd layer_file=$(PLATFORM_DIR)/sg13g2.lyp \
 	  -rd output=$@ > $(GDS_STEPS)/picture.log 2>&1 || { tail -5 $(GDS_STEPS)/picture.log; exit 1; }
 
-# Small copy of the chip's picture for the run records (ImageMagick)
-runs/layout.png: $(GDS_DIR)/wabash_corr.png
-	convert $< -resize 500x500 -colors 32 PNG8:$@
 
 # Global densities of the GDS by the kit's deck
 gds-density: $(GDS_DIR)/wabash_corr.gds

@@ -148,3 +148,7 @@ eco-views eco-check-views: eco-%:
 eco-removed: $(ECO_PNR_DIR)/6_final.def scripts/eco_removed.py
 	python3 scripts/eco_removed.py --frozen $(PNR_DIR)/6_final.def --eco $(ECO_PNR_DIR)/6_final.def \
 	  --output signoff/wabash_corr_eco.removed.toml
+
+# Small copy of the delivered chip's picture for the README and the run records (ImageMagick)
+runs/layout.png: $(ECO_GDS_DIR)/wabash_corr.png
+	convert $< -resize 500x500 -colors 32 PNG8:$@

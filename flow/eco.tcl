@@ -525,7 +525,9 @@ foreach entry $groups {
   }]] 0 1]
 
   incr leaf_count
-  set buffer [odb::dbInst_create $block [[[$nearest_leaf getFirstOutput] getInst] getMaster] eco_clock_leaf_$leaf_count]
+  # One size above the frozen leaves: the new flops spread wider than a frozen leaf cluster, and
+  # sg13g2_buf_4 gave them a 207 ps clock edge at the typical corner against the 150 ps limit.
+  set buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] eco_clock_leaf_$leaf_count]
   set leaf [odb::dbNet_create $block eco_clock_net_$leaf_count]
   $leaf setSigType CLOCK
   [$buffer findITerm X] connect $leaf
