@@ -3,9 +3,9 @@ Runs
 
 One row for each run that decided something. Timing is at the slow corner (1.08 V, 125 C) in the
 ``func`` mode with 5% derates; before the clock tree the clocks are ideal. Each run's record says
-what it found and what changed after it. ``layout.png`` is the GDS picture of ``make gds`` on the
-layout of signoff-4, scaled by ``make runs/layout.png``; ``place.png`` is the placement picture that
-``make picture`` draws, committed with the first run records.
+what it found and what changed after it. ``layout.png`` is the GDS picture of the ECO chip as
+delivered (``make eco-gds``), scaled by ``make runs/layout.png``; ``place.png`` is the placement
+picture that ``make picture`` draws, committed with the first run records.
 
 .. list-table::
    :header-rows: 1
@@ -82,3 +82,31 @@ layout of signoff-4, scaled by ``make runs/layout.png``; ``place.png`` is the pl
      - 0 after detailed routing
      - 0
      - 1,092,164
+   * - `drivers <2026-12-23-drivers.rst>`_
+     - ``8332df2``
+     - layout rebuilt with the new board drivers; sign-off's slack, clocks, electrical, corners
+       and parasitics
+     - +0.720
+     - 0
+     - +0.052
+     - 0 after detailed routing
+     - not run
+     - 1,090,950
+   * - `release-1.0 frozen <2026-12-23-release.rst>`_
+     - ``400f7c9``
+     - ``make signoff`` from a clean checkout, frozen chip: GDS, whole sign-off, scripts
+     - @F_SETUP@
+     - 0
+     - @F_HOLD@
+     - 0 after detailed routing
+     - @F_DRC@
+     - @F_AREA@
+   * - `release-1.0 ECO <2026-12-23-release.rst>`_
+     - ``400f7c9``
+     - the same run, ECO on the frozen routed chip: GDS, whole sign-off, scripts
+     - @E_SETUP@
+     - 0
+     - @E_HOLD@
+     - 0 after detailed routing
+     - @E_DRC@
+     - @E_AREA@
