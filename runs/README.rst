@@ -92,21 +92,22 @@ picture that ``make picture`` draws, committed with the first run records.
      - 0 after detailed routing
      - not run
      - 1,090,950
-   * - `release-1.0 frozen <2026-12-23-release.rst>`_
-     - ``400f7c9``
+   * - `release-1.0 frozen <2026-12-23-release.rst>`_ (run A)
+     - ``fe0591b``
      - ``make signoff`` from a clean checkout, frozen chip: GDS, whole sign-off, scripts
-     - @F_SETUP@
+     - +0.720
      - 0
-     - @F_HOLD@
+     - +0.052
      - 0 after detailed routing
-     - @F_DRC@
-     - @F_AREA@
-   * - `release-1.0 ECO <2026-12-23-release.rst>`_
+     - 0
+     - 1,090,950
+   * - `release-1.0 ECO <2026-12-23-release.rst>`_ (run B)
      - ``400f7c9``
-     - the same run, ECO on the frozen routed chip: GDS, whole sign-off, scripts
-     - @E_SETUP@
+     - ECO on the frozen routed chip in the working copy: GDS, whole sign-off with
+       ``--release``, the ECO's checks
+     - +0.720
      - 0
-     - @E_HOLD@
+     - +0.051
      - 0 after detailed routing
-     - @E_DRC@
-     - @E_AREA@
+     - 0
+     - 1,097,645
