@@ -131,4 +131,27 @@ Frozen against ECO
 Run C
 -----
 
-Run C was still going when this record was written.
+``make signoff SIGNOFF_FLAGS=--record`` in a fresh clone of ``400f7c9`` took 5,248 s. The frozen
+chip ended as in run A (``SIGNOFF OPEN``, 27 passed, electrical open) and every frozen script
+passed. The ECO ended:
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed
+   SIGNOFF FAIL wabash_corr_eco (not signed off): 28 passed; failed: electrical;
+     not applicable: lock, rebuilt, levels, faults, record
+
+   scan-shift: PASS on build/eco/pnr/6_final.v
+   xprop: PASS
+   insertion delay 2.041 ns (limit 3.5), skew 0.522 ns (limit 0.6)   Clock report: PASS
+   strap current: PASS worst J/Jmax 0.1224 (VSS Metal1)
+   ECO places: PASS
+   Views check: the views match the layout
+   eco-checks: status 0
+
+The electrical item failed rather than stood open because the ``tool:`` row of ``signoff/pending``
+was keyed to the frozen configuration's name alone. Commit ``ed2954f`` adds the same row for
+``wabash_corr_eco``, and ``signoff run --only electrical`` of the ECO then reports it OPEN. The
+target exited non-zero for that reason alone. Every other check and script passed on both
+databases, including the ECO's equivalence with the patched RTL and the hand-off views of the ECO
+database. ``runs/signoff.csv`` takes this run's recorded figures of both configurations.

@@ -15,3 +15,19 @@ wabash_corr,setup_slack_ns,0.578471
 wabash_corr,synth_cells,52256
 wabash_corr,timed_endpoints,57684
 wabash_corr,wire_length_um,3.76157e+06
+wabash_corr_eco,bench_pass_cycles,16368
+wabash_corr_eco,bench_reload_cycles,115
+wabash_corr_eco,bench_reload_cycles_block,19
+wabash_corr_eco,cell_area_um2,1.09764e+06
+wabash_corr_eco,core_area_um2,4.05495e+06
+wabash_corr_eco,die_area_um2,7.51308e+06
+wabash_corr_eco,excepted_endpoints,21820
+wabash_corr_eco,exceptions,26
+wabash_corr_eco,hold_slack_ns,0.050987
+wabash_corr_eco,max_delays_ns,135.956
+wabash_corr_eco,period_ns,9.433
+wabash_corr_eco,power_mw,33.332
+wabash_corr_eco,setup_slack_ns,0.557428
+wabash_corr_eco,synth_cells,52897
+wabash_corr_eco,timed_endpoints,57924
+wabash_corr_eco,wire_length_um,3.90225e+06
