@@ -1,0 +1,82 @@
+kind = "block"
+kit = "ihp-sg13g2"
+cells = 60000
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer = "TopMetal1"
+
+[decks]
+density = true
+
+[[timing.clock]]
+name = "clk"
+modes = ["func"]
+period_ns = 9.433
+uncertainty_ns = [0.05, 0.283]
+
+[[timing.clock]]
+name = "fe_clk"
+modes = ["func"]
+period_ns = 61.09
+uncertainty_ns = [0.05, 1.833]
+
+[[timing.clock]]
+name = "spi_sclk"
+modes = ["func"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.clock]]
+name = "clk"
+modes = ["shift"]
+period_ns = 40.0
+uncertainty_ns = [0.05, 1.2]
+
+[[timing.port]]
+name = "fe_i*"
+modes = ["func"]
+input_ns = [3.0, 27.0]
+against = "pin"
+
+[[timing.port]]
+name = "fe_q*"
+modes = ["func"]
+input_ns = [3.0, 27.0]
+against = "pin"
+
+[[timing.port]]
+name = "spi_cs_n"
+modes = ["func"]
+input_ns = [2.0, 16.0]
+against = "pin"
+
+[[timing.port]]
+name = "spi_io*"
+modes = ["func"]
+input_ns = [2.0, 16.0]
+output_ns = [0.0, 8.0]
+load_ff = 10000
+against = "pin"
+
+[[goal]]
+figure = "bench_pass_cycles"
+max = 16368
+
+[[goal]]
+figure = "bench_reload_cycles"
+max = 120
