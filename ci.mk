@@ -164,26 +164,33 @@ views: $(PNR_DIR)/6_final.odb flow/views.tcl $(FUNC_SDC)
 
 # Hand-off views held against the routed layout
 .PHONY: check-views check-views-bad
+VIEWS_PAD_LIBS := fast=$(call PAD_LIB,fast_1p32V_3p6V_m40C) typ=$(call PAD_LIB,typ_1p2V_3p3V_25C) \
+  slow=$(call PAD_LIB,slow_1p08V_3p0V_125C)
 check-views: views
 	python3 scripts/check_views.py --def $(PNR_DIR)/6_final.def --kit-lef $(PLATFORM_LEF) \
-	  --views $(VIEWS_DIR) --sdc $(FUNC_SDC)
+	  --views $(VIEWS_DIR) --sdc $(FUNC_SDC) --pad-liberty $(VIEWS_PAD_LIBS)
 
 # The same check must fail on views with the pin irq taken out of the LEF, the fast and slow
-# models swapped and the fast and slow SPEFs swapped, and the views must not be written without
-# sign-off's SPEFs
+# models swapped, the typical model's IOVDD at the core's voltage and the fast and slow SPEFs
+# swapped, and the views must not be written without sign-off's SPEFs
 VIEWS_BAD := build/views_work/bad
 check-views-bad: views
 	rm -rf $(VIEWS_BAD)
 	mkdir -p $(VIEWS_BAD)
 	cp -s $(abspath $(VIEWS_DIR))/* $(VIEWS_BAD)/
-	rm $(VIEWS_BAD)/wabash_corr.lef $(VIEWS_BAD)/wabash_corr_fast.lib $(VIEWS_BAD)/wabash_corr_slow.lib
+	rm $(VIEWS_BAD)/wabash_corr.lef $(VIEWS_BAD)/wabash_corr_fast.lib $(VIEWS_BAD)/wabash_corr_slow.lib \
+	  $(VIEWS_BAD)/wabash_corr_typ.lib
+	sed -E 's/^( *voltage_map *\( *"?IOVDD"? *, *)[-0-9.eE+]+/\11.2/' $(VIEWS_DIR)/wabash_corr_typ.lib \
+	  > $(VIEWS_BAD)/wabash_corr_typ.lib
 	sed '/^  PIN irq$$/,/^  END irq$$/d' $(VIEWS_DIR)/wabash_corr.lef > $(VIEWS_BAD)/wabash_corr.lef
 	cp $(VIEWS_DIR)/wabash_corr_fast.lib $(VIEWS_BAD)/wabash_corr_slow.lib
 	cp $(VIEWS_DIR)/wabash_corr_slow.lib $(VIEWS_BAD)/wabash_corr_fast.lib
 	ln -sf $(abspath $(VIEWS_DIR))/wabash_corr_fast.spef $(VIEWS_BAD)/wabash_corr_slow.spef
 	ln -sf $(abspath $(VIEWS_DIR))/wabash_corr_slow.spef $(VIEWS_BAD)/wabash_corr_fast.spef
 	! python3 scripts/check_views.py --def $(PNR_DIR)/6_final.def --kit-lef $(PLATFORM_LEF) \
-	  --views $(VIEWS_BAD) --sdc $(FUNC_SDC) > $(VIEWS_BAD)/check.log 2>&1
+	  --views $(VIEWS_BAD) --sdc $(FUNC_SDC) --pad-liberty $(VIEWS_PAD_LIBS) > $(VIEWS_BAD)/check.log 2>&1
+	grep -q "^FAIL Liberty typ supplies at the typ pad library's voltages: .*differ: IOVDD 1.2 V, pad library 3.3 V" \
+	  $(VIEWS_BAD)/check.log
 	grep -q "^FAIL LEF pins: 29 in the LEF, 30 in the DEF; missing 1: irq$$" $(VIEWS_BAD)/check.log
 	grep -q "^FAIL delays, slews and minimum periods ordered fast < typ < slow: 0 of" $(VIEWS_BAD)/check.log
 	grep -q "^FAIL SPEF total capacitance ordered fast < typ < slow:" $(VIEWS_BAD)/check.log
@@ -192,5 +199,6 @@ check-views-bad: views
 	! $(MAKE) --no-print-directory -o $(PNR_DIR)/6_final.odb views VIEWS_DIR=$(VIEWS_BAD)/no_spef \
 	  VIEWS_SPEF_DIR=$(VIEWS_BAD)/no_spef > $(VIEWS_BAD)/no_spef.log 2>&1
 	grep -q "views: no slow SPEF $(VIEWS_BAD)/no_spef/slow_1p08V_125C.spef" $(VIEWS_BAD)/no_spef.log
-	@echo "check-views-bad: the check failed on the missing pin, the swapped models and the swapped SPEFs," \
+	@echo "check-views-bad: the check failed on the missing pin, the swapped models, the core voltage on IOVDD" \
+	  "and the swapped SPEFs," \
 	  "and the views stopped without sign-off's SPEFs, as they must"

@@ -64,3 +64,38 @@ file copy -force $corner_spef $views/wabash_corr_$corner.spef
 read_spef $views/wabash_corr_$corner.spef
 report_parasitic_annotation
 write_timing_model $views/wabash_corr_$corner.lib
+
+# Supplies of the model
+# The model is written with every supply at the core's voltage. Each supply takes the voltage that
+# the pad library of this corner gives the rail of the same name, so IOVDD reads the pad ring's.
+set pad_file [open $kit/sg13g2_io/lib/sg13g2_io_$pad_suffix.lib]
+set pad_voltages [dict create]
+foreach {match name volts} [regexp -all -inline {voltage_map\s*\(\s*(\w+)\s*,\s*([-0-9.eE+]+)\s*\)} [read $pad_file]] {
+  dict set pad_voltages [string tolower $name] $volts
+}
+close $pad_file
+
+set model_path $views/wabash_corr_$corner.lib
+set model_file [open $model_path]
+set model_text [read $model_file]
+close $model_file
+set supplies_set 0
+set rewritten {}
+foreach line [split $model_text "\n"] {
+  if {[regexp {^(\s*voltage_map\s*\(\s*"?)(\w+)("?\s*,\s*)[-0-9.eE+]+(\s*\).*)$} $line match head name comma tail]} {
+    set key [string tolower $name]
+    if {![dict exists $pad_voltages $key]} {
+      error "views: supply $name of the model has no voltage in the $corner pad library"
+    }
+    set line "$head$name$comma[dict get $pad_voltages $key]$tail"
+    incr supplies_set
+  }
+  lappend rewritten $line
+}
+if {$supplies_set == 0} {
+  error "views: the $corner model has no voltage_map"
+}
+set model_file [open $model_path w]
+puts -nonewline $model_file [join $rewritten "\n"]
+close $model_file
+puts "views: $supplies_set supply voltages of the $corner model set from the pad library: $pad_voltages"

@@ -755,6 +755,35 @@ def check_liberty(report, lef, paths):
             report.info(f"no late cell_rise table for {pin} from {related} {kind}")
 
 
+VOLTAGE_MAP = re.compile(r"voltage_map\s*\(\s*(\w+)\s*,\s*([-0-9.eE+]+)\s*\)")
+
+
+def check_supplies(report, models, pad_libraries):
+    for corner in CORNERS:
+        library = read_liberty(models[corner])
+        cell = liberty_cell(library, models[corner])
+        model_map = {arguments[0]: float(arguments[1]) for arguments in library.complex["voltage_map"]}
+        pad_map = {name.lower(): float(volts)
+                   for name, volts in VOLTAGE_MAP.findall(open(pad_libraries[corner]).read())}
+        wrong = []
+        found = []
+        for pin in cell.find("pg_pin"):
+            name = pin.arguments[0]
+            rail = pin.attributes.get("voltage_name")
+            if name.lower() not in pad_map:
+                wrong.append(f"{name} has no rail in {os.path.basename(pad_libraries[corner])}")
+            elif rail not in model_map:
+                wrong.append(f"{name} has no voltage_map entry ({rail})")
+            elif abs(model_map[rail] - pad_map[name.lower()]) > 1e-6:
+                wrong.append(f"{name} {model_map[rail]:g} V, pad library {pad_map[name.lower()]:g} V")
+            else:
+                found.append(f"{name} {model_map[rail]:g} V")
+        report.check(found and not wrong,
+                     f"Liberty {corner} supplies at the {corner} pad library's voltages: "
+                     + (", ".join(found) if found else "none")
+                     + (f"; differ: {', '.join(wrong)}" if wrong else ""))
+
+
 def in_corner_order(key):
     if key[2] in DELAY_TYPES:
         return key[5] in ORDERED_TABLES
@@ -796,6 +825,8 @@ def main():
     parser.add_argument("--kit-lef", required=True, help="folder of the kit's LEF files")
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--sdc", required=True, help="the functional SDC that the views copy")
+    parser.add_argument("--pad-liberty", nargs=3, required=True, metavar="CORNER=FILE",
+                        help="the kit's pad library of each corner (fast, typ, slow), for the supplies")
     arguments = parser.parse_args()
     views = arguments.views
 
@@ -820,6 +851,10 @@ def main():
 
         models = {corner: os.path.join(views, f"{DESIGN}_{corner}.lib") for corner in CORNERS}
         check_liberty(report, lef, models)
+        pad_libraries = dict(item.split("=", 1) for item in arguments.pad_liberty)
+        if sorted(pad_libraries) != sorted(CORNERS):
+            raise InputError(f"--pad-liberty names {sorted(pad_libraries)}, not {sorted(CORNERS)}")
+        check_supplies(report, models, pad_libraries)
 
         check_sdc(report, os.path.join(views, f"{DESIGN}.sdc"), os.path.join(views, "func_model.sdc"),
                   arguments.sdc)
