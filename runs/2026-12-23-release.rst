@@ -80,7 +80,7 @@ The ECO's project checks in the same working copy:
    utilization 56.3 % of the core
    strap current: PASS worst J/Jmax 0.1224 (VSS Metal1)
    cells (fill aside): 62837 kept, 830 added, 297 removed, 0 moved, 0 resized   ECO places: PASS
-   eqcheck verdict EQUIVALENT: build/eco/pnr/6_final.v against the patched RTL
+   equivalence: EQUIVALENT, build/eco/pnr/6_final.v against the patched RTL (make eco-equivalence)
 
 Frozen against ECO
 ------------------
