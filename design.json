@@ -65,7 +65,7 @@
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=reset_sweep",
-      "+test=host",
+      "+test=host +commit_during_reload",
       "+test=time",
       "+test=test_mode",
       "+test=overrun +period_ns=11"

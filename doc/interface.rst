@@ -401,6 +401,27 @@ A commit that arrives during a reload does not disturb it. It sets ``COMMIT_OVER
 (one deep), and a second reload starts right after the first with the velocity registers as they
 are then. A commit with no aided slot completes at once and writes nothing.
 
+Commit during a reload
+^^^^^^^^^^^^^^^^^^^^^^
+
+The 120-cycle bound above holds for a commit that finds no reload running. A reload of ``N`` aided
+slots takes 2N + 7 cycles and one more for each host access to ``u_ctx`` that it lets through, at
+most one in 32 cycles, so it takes at most 2N + 11 cycles (115 to 119 at 54 slots). A kept commit
+waits for the running reload and then has its own, so its last rate word is written within
+4N + 21 cycles of the cycle it reached the core. That is 237 cycles at 54 aided slots, the
+specification's maximum. For example, when commit A reaches the core at cycle 0 with 54 aided slots
+and commit B at cycle 2, A's reload ends at cycle 115 and B's last rate word is written near cycle
+230, 228 cycles after B arrived.
+
+``TIMING_MAX`` counts every reload from the cycle it starts, and a kept commit's reload starts when
+the running one ends. The wait is therefore not counted, and in the example ``TIMING_MAX`` reads
+115, not 228. A host that needs the kept commit's rates within 120 cycles must not commit again
+while ``STATUS`` shows a reload busy.
+
+Over the SPI port two commits need a transaction each, so at 25 MHz they reach the core at least
+about 106 cycles apart. With 54 aided slots the second one then waits about 9 cycles, and its last
+rate word comes about 124 cycles after it arrived, inside the 4N + 21 bound but past 120.
+
 Accumulation
 ~~~~~~~~~~~~
 
@@ -710,7 +731,8 @@ Requests that meet
      - Port order: a dump uses the old or the new prediction word. Order free; write a bit epoch's
        predictions at least one block before its first dump.
    * - Velocity commit during a reload
-     - Kept one deep, ``COMMIT_OVERRUN`` set, a second reload follows.
+     - Kept one deep, ``COMMIT_OVERRUN`` set, a second reload follows. The kept commit's last rate
+       word comes within 4N + 21 cycles (Commit during a reload).
    * - A block completes while the passes of the previous one are still running
      - The new block is dropped, ``OVERRUN`` is set and the running passes finish.
    * - Host write to ``CHAN_ENABLE`` during a block

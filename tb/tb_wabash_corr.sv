@@ -1498,6 +1498,130 @@ module tb_wabash_corr;
     end
   endtask
 
+  // A commit during a reload
+
+  // Commit B reaches the core while commit A's reload of 54 slots runs, so it is kept and its
+  // reload follows. From the pins B can come at the earliest one SPI write after A, 24 clocks and
+  // the chip select gap (1,005 ns, about 106 cycles), against 2 x 54 + 7 = 115 cycles of reload, and
+  // both writes cross the same path. The burst that commits B also changes RATE_BASE,
+  // which lands during B's reload and before it reaches the last aided slot, so that slot's rate
+  // word tells B's write from A's. Velocity, drift and range rate are 0, so a rate word equals
+  // RATE_BASE.
+  localparam int KEPT_AIDED = 54;
+  localparam int RELOAD_BOUND = 2 * KEPT_AIDED + 11;
+  localparam int KEPT_BOUND = 4 * KEPT_AIDED + 21;
+  localparam int READ_CYCLES = 36;
+  localparam int KEPT_TRIES = 16;
+
+  task automatic test_commit_during_reload();
+    logic [63:0] first_base;
+    logic [63:0] second_base;
+    logic [63:0] data;
+    logic [7:0] status;
+    real b_time;
+    real irq_time;
+    real address_time;
+    real seen_after;
+    real unseen_after;
+    int waits;
+    int timing_max;
+    bit overrun_flag;
+
+    chip_reset(100.0);
+    check_id("first read");
+    spi_write(REG_RESET, 64'd2);
+    for (int slot = 0; slot < KEPT_AIDED; slot++)
+      xfer[slot] = {16'd0, random64() & 64'h0000_FFFF_FFFF_FFFF};
+    spi_write_burst(ctx(3, 0), KEPT_AIDED);
+    spi_write(REG_CHAN_AIDING, (64'd1 << KEPT_AIDED) - 64'd1);
+    spi_write(REG_RATE_SCALE, {8'd0, 24'(-458), 8'd0, 24'(-353016)});
+    spi_write(REG_IRQ_ENABLE, 64'h8);
+
+    seen_after = 1.0e9;
+    unseen_after = -1.0e9;
+    for (int attempt = 0; attempt < KEPT_TRIES; attempt++) begin
+      first_base = random64();
+      second_base = ~first_base;
+      spi_write(REG_RATE_BASE, first_base);
+      spi_write(REG_IRQ_STATUS, 64'hF);
+      spi_write(REG_TIMING_MAX, 64'd0);
+      checks++;
+      if (irq !== 1'b0)
+        fail($sformatf("try %0d: irq high before the commits", attempt));
+
+      // commits A and B
+      irq_time = -1.0;
+      fork
+        begin
+          @(posedge irq);
+          irq_time = $realtime;
+        end
+      join_none
+      spi_write(REG_COMMIT, 64'd1);
+      spi_begin();
+      spi_header(CMD_WRITE, REG_COMMIT);
+      spi_send_word(64'd1);
+      b_time = spi_last_rise;
+      spi_send_word(second_base);
+      spi_end();
+
+      // the last aided slot's rate word, 4 cycles later at each try
+      #(4 * attempt * clk_period);
+      spi_read(ctx(0, KEPT_AIDED - 1), data, status);
+      address_time = spi_address_time;
+      checks++;
+      if (status !== STATUS_TAKEN)
+        fail($sformatf("try %0d: rate word read status %02h", attempt, status));
+      else if (data === second_base)
+        seen_after = (address_time - b_time) / clk_period + READ_CYCLES < seen_after
+                     ? (address_time - b_time) / clk_period + READ_CYCLES : seen_after;
+      else if (data === first_base)
+        unseen_after = (address_time - irq_time) / clk_period > unseen_after
+                       ? (address_time - irq_time) / clk_period : unseen_after;
+      else
+        fail($sformatf("try %0d: rate word %016h is neither reload's (%016h, %016h)", attempt, data,
+                       first_base, second_base));
+      disable fork;
+
+      // both reloads done
+      waits = 0;
+      do begin
+        read_value(REG_STATUS, data);
+        waits++;
+      end while (data[3:1] != 3'b000 && waits < 8);
+      checks++;
+      if (data[3:1] != 3'b000)
+        fail($sformatf("try %0d: STATUS %016h, reload still busy or a commit pending", attempt, data));
+      read_check(ctx(0, KEPT_AIDED - 1), second_base, '1, "rate word after the kept reload");
+
+      // COMMIT_OVERRUN and TIMING_MAX
+      checks++;
+      if (irq_time < 0.0)
+        fail($sformatf("try %0d: irq not raised by COMMIT_OVERRUN", attempt));
+      read_value(REG_IRQ_STATUS, data);
+      check64("IRQ_STATUS after a commit during a reload", data, 64'h8);
+      overrun_flag = data[3];
+      read_value(REG_TIMING_MAX, data);
+      timing_max = int'(data[63:32]);
+      checks++;
+      if (timing_max == 0 || timing_max > RELOAD_BOUND)
+        fail($sformatf("try %0d: TIMING_MAX reload %0d cycles, bound %0d", attempt, timing_max, RELOAD_BOUND));
+      if (attempt == 0)
+        $display("%s: commit during a reload: COMMIT_OVERRUN %0d, TIMING_MAX reload %0d cycles, bound %0d",
+                 now_text(), overrun_flag, timing_max, RELOAD_BOUND);
+    end
+
+    // B's last rate word lies after the latest read that missed it and before the earliest that saw it
+    checks++;
+    if (seen_after > 1.0e8)
+      fail("no read saw the kept reload's last rate word");
+    else if (seen_after > real'(KEPT_BOUND))
+      fail($sformatf("kept reload's last rate word up to %0.0f cycles after commit B, bound %0d", seen_after,
+                     KEPT_BOUND));
+    $display("%s: commit during a reload: last rate word of the kept reload %0.0f to %0.0f cycles after commit B, bound %0d",
+             now_text(), unseen_after, seen_after, KEPT_BOUND);
+  endtask
+
   // Time base, pps and ins_mark
 
   task automatic pulse_ins_mark(output longint unsigned edge_count);
@@ -1779,6 +1903,12 @@ module tb_wabash_corr;
       "host": begin
         void'($urandom(seed));
         test_host();
+        if ($test$plusargs("commit_during_reload"))
+          test_commit_during_reload();
+      end
+      "commit_during_reload": begin
+        void'($urandom(seed));
+        test_commit_during_reload();
       end
       "time": begin
         test_time();
