@@ -6,6 +6,8 @@ DFT_DIR ?= build/dft
 DFT_NETLIST ?= build/pnr/3_place.v
 DFT_SCAN_LOG ?= build/pnr/logs/3_place.log
 DFT_THREADS ?= 3
+DFT_TOP ?= wabash_corr
+DFT_TB ?= tb
 DFT_KIT := $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
 # Models that give the cells' pins to the chain trace, and the full set for simulation
@@ -30,9 +32,9 @@ define dft_scan_run
 	@test -f $(1) || { echo "scan shift: FAIL: no netlist $(1)"; exit 1; }
 	@test -f $(DFT_SCAN_LOG) || { echo "scan shift: FAIL: no placement log $(DFT_SCAN_LOG)"; exit 1; }
 	@mkdir -p $(2)
-	@python3 -B tb/scan_chains.py --netlist $(1) --log $(DFT_SCAN_LOG) --models $(DFT_CELL_MODELS) \
+	@python3 -B tb/scan_chains.py --netlist $(1) --top $(DFT_TOP) --log $(DFT_SCAN_LOG) --models $(DFT_CELL_MODELS) \
 	  --out $(2) > $(2)/trace.log 2>&1; status=$$?; cat $(2)/trace.log; exit $$status
-	@printf '%s\n' -DFUNCTIONAL -I$(2) $(DFT_MODELS) $(1) tb/scan_shift_tb.sv > $(2)/files.f
+	@printf '%s\n' -DFUNCTIONAL -I$(2) $(DFT_MODELS) $(1) $(DFT_TB)/scan_shift_tb.sv > $(2)/files.f
 	@rm -f $(2)/run.log $(2)/status
 	@start=$$(date +%s); \
 	$(DFT_GATE_SIM) -f $(2)/files.f --top scan_shift_tb > $(2)/run.log 2>&1; \
@@ -46,7 +48,7 @@ endef
 
 DFT_SHIFT_DIR = $(DFT_DIR)/shift/$(basename $(notdir $(DFT_NETLIST)))
 
-scan-shift: tb/scan_chains.py tb/scan_shift_tb.sv
+scan-shift: tb/scan_chains.py $(DFT_TB)/scan_shift_tb.sv
 	$(call dft_scan_run,$(DFT_NETLIST),$(DFT_SHIFT_DIR))
 	@[ "$$(cat $(DFT_SHIFT_DIR)/status)" = 0 ] && grep -qx 'SCAN SHIFT PASS' $(DFT_SHIFT_DIR)/run.log \
 	  || { echo "scan-shift: FAIL on $(DFT_NETLIST), log $(DFT_SHIFT_DIR)/run.log"; exit 1; }
@@ -79,7 +81,7 @@ scan-shift-bad-%: tb/scan_chains.py tb/scan_break.py tb/scan_shift_tb.sv
 # $(call dft_xprop_run,SPI_SLAVE_SOURCE,FOLDER)
 define dft_xprop_run
 	@mkdir -p $(2)
-	@printf '%s\n' -DFUNCTIONAL $(DFT_MODELS) $(patsubst rtl/spi_slave.sv,$(1),$(DFT_RTL)) tb/xprop_tb.sv \
+	@printf '%s\n' -DFUNCTIONAL $(DFT_MODELS) $(patsubst rtl/spi_slave.sv,$(1),$(DFT_RTL)) $(DFT_TB)/xprop_tb.sv \
 	  > $(2)/files.f
 	@rm -f $(2)/run.log $(2)/status
 	@start=$$(date +%s); \
@@ -90,7 +92,7 @@ define dft_xprop_run
 	echo "simulation: $$(( $$(date +%s) - start )) s, exit status $$(cat $(2)/status)"
 endef
 
-xprop: design.json tb/xprop_tb.sv
+xprop: design.json $(DFT_TB)/xprop_tb.sv
 	$(call dft_xprop_run,rtl/spi_slave.sv,$(DFT_DIR)/xprop)
 	@[ "$$(cat $(DFT_DIR)/xprop/status)" = 0 ] && grep -qx 'XPROP PASS' $(DFT_DIR)/xprop/run.log \
 	  || { echo "xprop: FAIL, log $(DFT_DIR)/xprop/run.log"; exit 1; }

@@ -1,6 +1,7 @@
-# gatesyn script: gatesyn tools/synth.tcl -out DIR -sdc FILE [-keep "MODULES"] [-threads N] RTL_FILES..
+# gatesyn script: gatesyn tools/synth.tcl -out DIR -sdc FILE [-top MODULE] [-keep "MODULES"] [-threads N] RTL_FILES..
 
 set out build/synth
+set top wabash_corr
 set sdc constraints/func.sdc
 set keep_modules {}
 set threads 4
@@ -9,6 +10,7 @@ for {set i 0} {$i < [llength $argv]} {incr i} {
   set word [lindex $argv $i]
   switch -- $word {
     -out { set out [lindex $argv [incr i]] }
+    -top { set top [lindex $argv [incr i]] }
     -sdc { set sdc [lindex $argv [incr i]] }
     -keep { set keep_modules [lindex $argv [incr i]] }
     -threads { set threads [lindex $argv [incr i]] }
@@ -50,8 +52,8 @@ if {[llength $keep_modules]} {
   set_keep_hierarchy $keep_modules
 }
 
-read_rtl -top wabash_corr -ignore_assertions $sources
-link_design wabash_corr
+read_rtl -top $top -ignore_assertions $sources
+link_design $top
 
 # Instantiated clock gates and clock mux cells (inside the clock_gate and clock_mux wrappers)
 # stay as written, also where an enable is constant
@@ -75,7 +77,7 @@ set_false_path -from [get_ports {spi_io[*]}] -to [get_ports {spi_io[*]}]
 file delete -force $out/stages
 synthesize -provable -stages $out/stages
 
-write_netlist $out/wabash_corr.v
+write_netlist $out/$top.v
 report_results > $out/results.txt
 report_cell_usage > $out/cells.txt
 report_checks -path_count 10 > $out/paths.txt
@@ -122,7 +124,7 @@ close $summary
 
 # Cells by kept unit: each module variant times its instances, buffers and ties apart
 if {[llength $keep_modules]} {
-  set handle [open $out/wabash_corr.v]
+  set handle [open $out/$top.v]
   set netlist [read $handle]
   close $handle
   set handle [open $out/cells.txt]

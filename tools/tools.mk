@@ -21,11 +21,12 @@ SLOW_LIBS := \
 
 # Synthesis
 SYNTH_DIR := build/synth
-SYNTH_NETLIST := $(SYNTH_DIR)/wabash_corr.v
+SYNTH_TOP ?= wabash_corr
+SYNTH_NETLIST := $(SYNTH_DIR)/$(SYNTH_TOP).v
 
 $(SYNTH_NETLIST): design.json $(RTL_FILES) constraints/func.sdc tools/synth.tcl
 	mkdir -p $(SYNTH_DIR)
-	$(GATESYN) tools/synth.tcl -out $(SYNTH_DIR) -sdc constraints/func.sdc -threads $(THREADS) \
+	$(GATESYN) tools/synth.tcl -out $(SYNTH_DIR) -top $(SYNTH_TOP) -sdc constraints/func.sdc -threads $(THREADS) \
 	  $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
 	cat $(SYNTH_DIR)/summary.txt
 
@@ -54,19 +55,19 @@ EQ_DIR = build/eq/$(EQ_NAME)
 equivalence: $(EQ_NETLIST) $(RTL_FILES) tools/eqcheck.yaml tools/eqcheck_ports.py
 	rm -rf $(EQ_DIR)
 	mkdir -p $(EQ_DIR)/golden $(EQ_DIR)/candidate $(EQ_DIR)/hints
-	python3 tools/eqcheck_ports.py --top wabash_corr --split spi_io --wire-pad u_pad_scan_en \
-	  $(filter %/wabash_corr.sv,$(RTL_FILES)) $(EQ_DIR)/golden/wabash_corr.sv
-	$(GATESYN) ref --top wabash_corr $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
+	python3 tools/eqcheck_ports.py --top $(SYNTH_TOP) --split spi_io --wire-pad u_pad_scan_en \
+	  $(filter %/$(SYNTH_TOP).sv,$(RTL_FILES)) $(EQ_DIR)/golden/$(SYNTH_TOP).sv
+	$(GATESYN) ref --top $(SYNTH_TOP) $(addprefix --lib ,$(SLOW_LIBS)) --remove-port scan_out \
 	  --ignore-assertions --findings $(EQ_DIR)/golden/findings.txt -o $(EQ_DIR)/golden/reference.v \
-	  $(filter-out %/wabash_corr.sv,$(RTL_FILES)) $(EQ_DIR)/golden/wabash_corr.sv 2> $(EQ_DIR)/golden/ref.log \
+	  $(filter-out %/$(SYNTH_TOP).sv,$(RTL_FILES)) $(EQ_DIR)/golden/$(SYNTH_TOP).sv 2> $(EQ_DIR)/golden/ref.log \
 	  || { tail -20 $(EQ_DIR)/golden/ref.log; exit 1; }
-	python3 tools/eqcheck_ports.py --top wabash_corr --split spi_io --remove scan_out --wire-pad u_pad_scan_en \
+	python3 tools/eqcheck_ports.py --top $(SYNTH_TOP) --split spi_io --remove scan_out --wire-pad u_pad_scan_en \
 	  $(EQ_NETLIST) $(EQ_DIR)/candidate/netlist.v
 	if [ -n "$$(ls -A $(SYNTH_DIR)/stages 2>/dev/null)" ]; then cp -r $(SYNTH_DIR)/stages/. $(EQ_DIR)/hints/; fi
 	sed -e "s|@LIBERTY@|$(foreach lib,$(SLOW_LIBS),'$(lib)',)|; s|,]|]|" \
 	  -e "s|@HINTS@|$$([ -n "$$(ls -A $(EQ_DIR)/hints)" ] && echo "'hints'")|" \
 	  -e "s|@GOLDEN_X@|$$(grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQ_DIR)/golden/findings.txt && echo dont_care || echo free)|" \
-	  -e "s|@THREADS@|$(THREADS)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
+	  -e "s|@THREADS@|$(THREADS)|" -e "s|@TOP@|$(SYNTH_TOP)|" tools/eqcheck.yaml > $(EQ_DIR)/job.yaml
 	cd $$(realpath $(EQ_DIR)) && $(EQCHECK) --config job.yaml > run.log 2>&1 || { tail -5 run.log; exit 1; }
 	tail -1 $(EQ_DIR)/run.log
 
