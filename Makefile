@@ -61,6 +61,7 @@ $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/set
 
 # GDS: the routed DEF with the cells' layout, the kit's seal ring, fill, and a picture
 GDS_DIR := build/gds
+GDS_NAME := wabash_corr
 GDS_STEPS := $(GDS_DIR)/steps
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
@@ -72,10 +73,10 @@ GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds b
   $(addsuffix .gds,$(SRAM_MASTERS)))
 DIE_SIDE = $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(1)/6_final.def)
 
-gds: $(GDS_DIR)/wabash_corr.gds $(GDS_DIR)/wabash_corr.png
+gds: $(GDS_DIR)/$(GDS_NAME).gds $(GDS_DIR)/$(GDS_NAME).png
 
 # $(call gds_stream,LAYOUT_FOLDER,GDS_FOLDER): merge the routed DEF of LAYOUT_FOLDER with the cells'
-# layout, add the seal ring and fill, and write GDS_FOLDER/wabash_corr.gds
+# layout, add the seal ring and fill, and write GDS_FOLDER/$(GDS_NAME).gds
 define gds_stream
 	@mkdir -p $(2)/steps
 	@start=$$(date +%s); \
@@ -89,23 +90,23 @@ define gds_stream
 	  -rd output=$(2)/steps/tiles.gds > $(2)/steps/tiles.log 2>&1 || { tail -5 $(2)/steps/tiles.log; exit 1; }; \
 	$(KIT_LAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(2)/steps/filled.gds -rd no_activ \
 	  $(2)/steps/tiles.gds > $(2)/steps/filler.log 2>&1 || { tail -5 $(2)/steps/filler.log; exit 1; }; \
-	test -s $(2)/steps/filled.gds && mv $(2)/steps/filled.gds $(2)/wabash_corr.gds; \
+	test -s $(2)/steps/filled.gds && mv $(2)/steps/filled.gds $(2)/$(GDS_NAME).gds; \
 	grep -h "^GDS:" $(2)/steps/*.log; \
 	echo "gds: $$(( $$(date +%s) - start )) s" | tee -a $(1)/logs/run_times.txt
 endef
 
-$(GDS_DIR)/wabash_corr.gds: $(PNR_DIR)/6_final.odb flow/gds.py
+$(GDS_DIR)/$(GDS_NAME).gds: $(PNR_DIR)/6_final.odb flow/gds.py
 	$(call gds_stream,$(PNR_DIR),$(GDS_DIR))
 	@test -s $@
 
-$(GDS_DIR)/wabash_corr.png: $(GDS_DIR)/wabash_corr.gds flow/gds.py
+$(GDS_DIR)/$(GDS_NAME).png: $(GDS_DIR)/$(GDS_NAME).gds flow/gds.py
 	klayout -zz -r flow/gds.py -rd step=picture -rd gds_file=$< -rd layer_file=$(PLATFORM_DIR)/sg13g2.lyp \
 	  -rd output=$@ > $(GDS_STEPS)/picture.log 2>&1 || { tail -5 $(GDS_STEPS)/picture.log; exit 1; }
 
 
 # Global densities of the GDS by the kit's deck
-gds-density: $(GDS_DIR)/wabash_corr.gds
-	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$< --topcell=wabash_corr \
+gds-density: $(GDS_DIR)/$(GDS_NAME).gds
+	python3 $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/run_drc.py --path=$< --topcell=$(GDS_NAME) \
 	  --density_only --density_thr=$(THREADS) --run_dir=$(GDS_DIR)/density > $(GDS_DIR)/density.log 2>&1
 	tail -5 $(GDS_DIR)/density.log
 
@@ -138,8 +139,10 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/3_place.odb scripts/layout_picture.tcl
 	  timeout 300 openroad -gui -no_splash scripts/layout_picture.tcl > $(PNR_DIR)/logs/place_picture.log 2>&1
 
 # Floorplan and scan targets, on the placed design and the flow's settings
+FLOORPLAN_RTL := rtl/wabash_corr.sv
 check-floorplan: $(PNR_DIR)/3_place.odb
-	python3 scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/3_place.def
+	python3 scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/3_place.def \
+	  --rtl $(FLOORPLAN_RTL)
 
 # The same check must fail on a placement with u_sb0 mirrored (pins north, not south).
 check-floorplan-bad: $(PNR_DIR)/3_place.odb
@@ -153,5 +156,5 @@ check-floorplan-bad: $(PNR_DIR)/3_place.odb
 clean-pnr:
 	rm -rf $(PNR_DIR)/*.odb $(PNR_DIR)/*.def $(PNR_DIR)/*.v $(PNR_DIR)/*.png $(PNR_DIR)/logs $(PNR_DIR)/reports $(PNR_DIR)/bad
 
-include ci.mk eco.mk
+include ci.mk eco.mk derivative.mk
 include tools/dft.mk

@@ -168,7 +168,7 @@ VIEWS_PAD_LIBS := fast=$(call PAD_LIB,fast_1p32V_3p6V_m40C) typ=$(call PAD_LIB,t
   slow=$(call PAD_LIB,slow_1p08V_3p0V_125C)
 check-views: views
 	python3 scripts/check_views.py --def $(PNR_DIR)/6_final.def --kit-lef $(PLATFORM_LEF) \
-	  --views $(VIEWS_DIR) --sdc $(FUNC_SDC) --pad-liberty $(VIEWS_PAD_LIBS)
+	  --views $(VIEWS_DIR) --sdc $(FUNC_SDC) --pad-liberty $(VIEWS_PAD_LIBS) --design $(or $(DESIGN_NAME),wabash_corr)
 
 # The same check must fail on views with the pin irq taken out of the LEF, the fast and slow
 # models swapped, the typical model's IOVDD at the core's voltage and the fast and slow SPEFs

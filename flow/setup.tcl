@@ -2,7 +2,11 @@
 
 set_thread_count 4
 
+# The released chip unless the make target names its derivative
 set design wabash_corr
+if {[info exists ::env(DESIGN_NAME)]} {
+  set design $::env(DESIGN_NAME)
+}
 set results $::env(RESULTS_DIR)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2

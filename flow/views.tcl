@@ -4,6 +4,10 @@
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set views $::env(VIEWS_DIR)
 set corner $::env(VIEW_CORNER)
+set design wabash_corr
+if {[info exists ::env(DESIGN_NAME)]} {
+  set design $::env(DESIGN_NAME)
+}
 file mkdir $views
 
 # Files of the one corner
@@ -53,17 +57,17 @@ set ::clock_tree_built 1
 read_sdc $model_sdc
 
 if {$corner eq "slow"} {
-  write_abstract_lef $views/wabash_corr.lef
-  write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler*} $views/wabash_corr.v
-  file copy -force $::env(SDC_FILE) $views/wabash_corr.sdc
+  write_abstract_lef $views/$design.lef
+  write_verilog -remove_cells {bondpad_70x70 sg13g2_Corner sg13g2_Filler*} $views/$design.v
+  file copy -force $::env(SDC_FILE) $views/$design.sdc
 }
 
 # Wires of this corner, then the timing model. Sign-off's SPEF holds no special nets, so the nets
 # from the pads to the bond pads carry pin loads only, here as in sign-off's timing.
-file copy -force $corner_spef $views/wabash_corr_$corner.spef
-read_spef $views/wabash_corr_$corner.spef
+file copy -force $corner_spef $views/${design}_$corner.spef
+read_spef $views/${design}_$corner.spef
 report_parasitic_annotation
-write_timing_model $views/wabash_corr_$corner.lib
+write_timing_model $views/${design}_$corner.lib
 
 # Supplies of the model
 # The model is written with every supply at the core's voltage. Each supply takes the voltage that
@@ -75,7 +79,7 @@ foreach {match name volts} [regexp -all -inline {voltage_map\s*\(\s*(\w+)\s*,\s*
 }
 close $pad_file
 
-set model_path $views/wabash_corr_$corner.lib
+set model_path $views/${design}_$corner.lib
 set model_file [open $model_path]
 set model_text [read $model_file]
 close $model_file

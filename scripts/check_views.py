@@ -820,15 +820,18 @@ def check_sdc(report, handoff, model, source):
 
 
 def main():
+    global DESIGN
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--def", dest="def_file", required=True, help="routed DEF")
     parser.add_argument("--kit-lef", required=True, help="folder of the kit's LEF files")
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--sdc", required=True, help="the functional SDC that the views copy")
+    parser.add_argument("--design", default=DESIGN, help="the top's name, which names the view files")
     parser.add_argument("--pad-liberty", nargs=3, required=True, metavar="CORNER=FILE",
                         help="the kit's pad library of each corner (fast, typ, slow), for the supplies")
     arguments = parser.parse_args()
     views = arguments.views
+    DESIGN = arguments.design
 
     report = Report()
     try:

@@ -1,4 +1,5 @@
-# Settings that the frozen chip and its ECO share: corners, views, modes, board, scan, crossings
+# Settings that the released chip, its ECO and the eight-lane grade share: corners, views, modes, board,
+# scan, crossings
 
 # Pad cells' timing views
 [[corner]]

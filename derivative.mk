@@ -1,0 +1,124 @@
+# The eight-lane grade wabash_corr48, included by the Makefile. Its sources are a copy under
+# build/wabash_corr48/src: the frozen RTL with the late change from eco/, then the grade's own
+# patches from derivative/.
+
+DERIVATIVE := wabash_corr48
+DERIVATIVE_DIR := build/$(DERIVATIVE)
+DERIVATIVE_SRC := $(DERIVATIVE_DIR)/src
+DERIVATIVE_PATCHES := $(wildcard derivative/rtl.patch derivative/model.patch derivative/tb.patch)
+DERIVATIVE_SYNTH_DIR := $(DERIVATIVE_DIR)/synth
+DERIVATIVE_NETLIST := $(DERIVATIVE_SYNTH_DIR)/$(DERIVATIVE).v
+
+# The grade's top file takes the place of the released one in the copy's design description
+DERIVATIVE_DESIGN := import json, os, sys; \
+  root, top = sys.argv[1:3]; \
+  d = json.load(open(root + "/design.json")); \
+  released = d["top"] + ".sv"; \
+  files = [os.path.join(os.path.dirname(f), top + ".sv") if os.path.basename(f) == released else f for f in d["files"]]; \
+  new = [f for f in files if os.path.basename(f) == top + ".sv"]; \
+  len(new) == 1 and os.path.isfile(os.path.join(root, new[0])) or sys.exit("$(DERIVATIVE): no single top file " + top + ".sv"); \
+  d["top"] = top; \
+  d["files"] = files; \
+  json.dump(d, open(root + "/design.json", "w"), indent=2)
+
+.PHONY: derivative-src derivative-synth
+
+derivative-src: $(DERIVATIVE_SRC)/design.json
+
+# The model and the testbench take the lane count of the copy's top, and the cases are generated
+# again for it. The testbench's DUT instance takes the top's name.
+$(DERIVATIVE_SRC)/design.json: $(ECO_PATCHES) $(DERIVATIVE_PATCHES) $(ECO_INPUTS) eco.mk derivative.mk
+	rm -rf $(DERIVATIVE_SRC)
+	mkdir -p $(DERIVATIVE_SRC)
+	cp -r rtl model tb tests design.json $(DERIVATIVE_SRC)/
+	for patch in $(ECO_PATCHES) $(DERIVATIVE_PATCHES); do \
+	  patch -d $(DERIVATIVE_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$(DERIVATIVE): $$patch does not apply"; exit 1; }; \
+	done
+	python3 -c '$(DERIVATIVE_DESIGN)' $(DERIVATIVE_SRC) $(DERIVATIVE)
+
+	lanes=$$(sed -n -E 's/^\s*localparam int LANES = ([0-9]+);.*/\1/p' $(DERIVATIVE_SRC)/rtl/$(DERIVATIVE).sv); \
+	[[ "$$lanes" =~ ^[0-9]+$$ ]] || { echo "$(DERIVATIVE): no single LANES in rtl/$(DERIVATIVE).sv"; exit 1; }; \
+	sed -i -E "s/^LANES = [0-9]+$$/LANES = $$lanes/" $(DERIVATIVE_SRC)/model/wabash_model.py; \
+	sed -i -E "s/^(\s*localparam int LANES = )[0-9]+;/\1$$lanes;/" $(DERIVATIVE_SRC)/tb/tb_wabash_corr.sv; \
+	sed -i -E "s/^(\s*)wabash_corr( +dut \()/\1$(DERIVATIVE)\2/" $(DERIVATIVE_SRC)/tb/*.sv; \
+	grep -qx "LANES = $$lanes" $(DERIVATIVE_SRC)/model/wabash_model.py \
+	  && grep -qE "^\s*localparam int LANES = $$lanes;" $(DERIVATIVE_SRC)/tb/tb_wabash_corr.sv \
+	  && grep -qE "^\s*$(DERIVATIVE) +dut \(" $(DERIVATIVE_SRC)/tb/tb_wabash_corr.sv \
+	  || { echo "$(DERIVATIVE): the model or the testbench did not take LANES = $$lanes"; exit 1; }; \
+	echo "$(DERIVATIVE): LANES = $$lanes"
+
+	python3 -B $(DERIVATIVE_SRC)/model/make_cases.py > $(DERIVATIVE_DIR)/make_cases.log 2>&1 \
+	  || { tail -5 $(DERIVATIVE_DIR)/make_cases.log; exit 1; }
+	python3 -c '$(ECO_DESIGN_PATHS)' $(DERIVATIVE_SRC)
+
+DERIVATIVE_DESIGN_FIELD = $(shell python3 -c 'import json; d = json.load(open("$(DERIVATIVE_SRC)/design.json")); \
+  print(" ".join(d["$(1)"]) if isinstance(d["$(1)"], list) else d["$(1)"])' 2>/dev/null)
+
+# Synthesis of the copy with the released chip's settings, for the top that its design names
+derivative-synth: $(DERIVATIVE_SRC)/design.json
+	$(MAKE) --no-print-directory synth SYNTH_DIR=$(DERIVATIVE_SYNTH_DIR) \
+	  SYNTH_TOP=$(call DERIVATIVE_DESIGN_FIELD,top) RTL_FILES="$(call DERIVATIVE_DESIGN_FIELD,files)"
+
+ifneq ($(SYNTH_DIR),$(DERIVATIVE_SYNTH_DIR))
+$(DERIVATIVE_NETLIST): $(DERIVATIVE_SRC)/design.json
+	$(MAKE) --no-print-directory derivative-synth
+endif
+
+# Layout of the grade: the released chip's stage scripts and rules, on the grade's netlist and in
+# its own folders. The stage scripts take the design's name from DESIGN_NAME.
+DERIVATIVE_PNR_DIR := $(DERIVATIVE_DIR)/pnr
+DERIVATIVE_GDS_DIR := $(DERIVATIVE_DIR)/gds
+DERIVATIVE_MAKE = DESIGN_NAME=$(DERIVATIVE) $(MAKE) --no-print-directory PNR_DIR=$(DERIVATIVE_PNR_DIR) \
+  GDS_DIR=$(DERIVATIVE_GDS_DIR) GDS_NAME=$(DERIVATIVE) SYNTH_DIR=$(DERIVATIVE_SYNTH_DIR) SYNTH_TOP=$(DERIVATIVE) \
+  RTL_FILES="$(call DERIVATIVE_DESIGN_FIELD,files)"
+
+DERIVATIVE_STAGES := floorplan pdn place cts route final gds picture
+.PHONY: $(addprefix derivative-,$(DERIVATIVE_STAGES))
+$(addprefix derivative-,$(DERIVATIVE_STAGES)): derivative-%: $(DERIVATIVE_SRC)/design.json
+	$(DERIVATIVE_MAKE) $*
+
+# The project's own checks on the grade's database, as make signoff runs them on the released chip
+DERIVATIVE_SIGNOFF_CONFIG := signoff/$(DERIVATIVE).toml
+DERIVATIVE_SIGNOFF_OUT := build/signoff/$(DERIVATIVE)
+DERIVATIVE_CHECK = $(DERIVATIVE_MAKE) SIGNOFF_CONFIG=$(DERIVATIVE_SIGNOFF_CONFIG) SIGNOFF_OUT=$(DERIVATIVE_SIGNOFF_OUT) \
+  DFT_TOP=$(DERIVATIVE) DFT_TB=$(DERIVATIVE_SRC)/tb DFT_DIR=$(DERIVATIVE_DIR)/dft DFT_RTL="$(call DERIVATIVE_DESIGN_FIELD,files)" \
+  DFT_SCAN_LOG=$(DERIVATIVE_PNR_DIR)/logs/3_place.log FLOORPLAN_RTL=$(DERIVATIVE_SRC)/rtl/$(DERIVATIVE).sv \
+  VIEWS_DIR=$(DERIVATIVE_DIR)/views VIEWS_SPEF_DIR=$(DERIVATIVE_SIGNOFF_OUT)/parasitics \
+  PORT_DRIVE_DIR=$(DERIVATIVE_DIR)/drive PORT_NETS=signoff/$(DERIVATIVE).port_nets.csv PORT_NETS_PARASITICS=$(DERIVATIVE_SIGNOFF_OUT)/parasitics
+
+.PHONY: derivative-floorplan-check derivative-equivalence-place derivative-equivalence-final derivative-checks \
+  derivative-signoff derivative-early
+
+derivative-floorplan-check: $(DERIVATIVE_SRC)/design.json
+	$(DERIVATIVE_CHECK) check-floorplan
+
+derivative-early: $(DERIVATIVE_SRC)/design.json
+	signoff run $(DERIVATIVE_SIGNOFF_CONFIG) --early $(DERIVATIVE_PNR_DIR)/3_place.def --out $(CI_DIR)/$(DERIVATIVE)-early
+
+derivative-equivalence-place derivative-equivalence-final: derivative-equivalence-%: $(DERIVATIVE_SRC)/design.json
+	$(DERIVATIVE_CHECK) equivalence EQ_NETLIST=$(DERIVATIVE_PNR_DIR)/$(if $(filter place,$*),3_place,6_final).v \
+	  EQ_NAME=$(DERIVATIVE)_$*
+
+# Every script runs, and the target fails if any did
+derivative-checks: $(DERIVATIVE_SRC)/design.json
+	@status=0; \
+	$(DERIVATIVE_CHECK) scan-shift DFT_NETLIST=$(DERIVATIVE_PNR_DIR)/6_final.v || status=1; \
+	$(DERIVATIVE_CHECK) xprop || status=1; \
+	$(DERIVATIVE_CHECK) clock-report CLOCK_DB=$(DERIVATIVE_PNR_DIR)/6_final.odb CLOCK_WIRES=extracted || status=1; \
+	$(DERIVATIVE_CHECK) port-nets PORT_NETS_DB=$(DERIVATIVE_PNR_DIR)/6_final.odb || status=1; \
+	$(DERIVATIVE_CHECK) port-drive || status=1; \
+	$(DERIVATIVE_CHECK) check-views || status=1; \
+	$(DERIVATIVE_CHECK) utilization UTILIZATION_DEF=$(DERIVATIVE_PNR_DIR)/6_final.def || status=1; \
+	$(DERIVATIVE_CHECK) strap-current || status=1; \
+	$(DERIVATIVE_CHECK) check-floorplan || status=1; \
+	$(MAKE) --no-print-directory derivative-equivalence-final || status=1; \
+	echo "derivative-checks: status $$status"; \
+	exit $$status
+
+# Sign-off of the grade alone: its layout to GDS, the sign-off command and the project's scripts
+derivative-signoff: derivative-gds
+	@status=0; \
+	signoff run $(DERIVATIVE_SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) --out $(DERIVATIVE_SIGNOFF_OUT) || status=1; \
+	$(MAKE) --no-print-directory derivative-checks || status=1; \
+	echo "derivative-signoff: status $$status"; \
+	exit $$status
