@@ -3,12 +3,14 @@
 CI_DIR := build/ci
 SIGNOFF_CONFIG := signoff/wabash_corr.toml
 
-.PHONY: ci ci-model ci-function ci-eco-function ci-flow ci-constraints-bad ci-equivalence ci-early ci-floorplan \
-  ci-ports
+CI_CHECKS := ci-model ci-function ci-eco-function ci-flow ci-constraints-bad ci-equivalence ci-early ci-floorplan \
+  ci-ports ci-derivative-function ci-derivative-flow ci-derivative-equivalence ci-derivative-early \
+  ci-derivative-floorplan
+.PHONY: ci $(CI_CHECKS)
 
-ci: tools-check ci-model ci-function ci-eco-function ci-flow ci-constraints-bad ci-equivalence ci-early ci-floorplan \
-  ci-ports
-	@echo "ci: 9 passed, 0 failed"
+# The checks are independent but for the order below, so make -j runs them side by side
+ci: tools-check $(CI_CHECKS)
+	@echo "ci: $(words $(CI_CHECKS)) passed, 0 failed"
 
 # Reference model self-test, and the committed cases equal to what the generator writes now
 ci-model:
@@ -18,11 +20,11 @@ ci-model:
 
 # Sign-off of the sources: lock, design.json, every bench run, coverage (from the RTL freeze on),
 # mutants
-ci-function:
+ci-function: ci-model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 # The same function checks on the patched copy of the late change
-ci-eco-function: eco-src
+ci-eco-function: ci-model eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(CI_DIR)/eco-function
 
 # Synthesis through global placement and legalization. The place stage stops on an unconstrained
@@ -51,6 +53,23 @@ ci-floorplan: ci-flow
 	$(MAKE) check-floorplan-bad
 
 ci-ports: port-drive port-drive-bad
+
+# The eight-lane grade: function checks on its sources, and its flow through placement with the same
+# checks as the released chip's
+ci-derivative-function: ci-model derivative-src
+	signoff run $(DERIVATIVE_SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/$(DERIVATIVE)-function
+
+ci-derivative-flow: ci-model derivative-place
+	scripts/check_stage_log.sh $(DERIVATIVE_PNR_DIR)/logs/3_place.log
+
+ci-derivative-equivalence: ci-derivative-flow
+	$(MAKE) derivative-equivalence-place
+
+ci-derivative-early: ci-derivative-flow
+	$(MAKE) derivative-early
+
+ci-derivative-floorplan: ci-derivative-flow
+	$(MAKE) derivative-floorplan-check
 
 # Whole sign-off, outside CI: the flow from the RTL to GDS, the sign-off command on every check,
 # mode and corner, and the project's own scripts. Every step runs, and the target fails if any did.

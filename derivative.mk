@@ -5,6 +5,8 @@
 DERIVATIVE := wabash_corr48
 DERIVATIVE_DIR := build/$(DERIVATIVE)
 DERIVATIVE_SRC := $(DERIVATIVE_DIR)/src
+DERIVATIVE_NEW := $(DERIVATIVE_DIR)/src.new
+DERIVATIVE_STAMP := $(DERIVATIVE_DIR)/src.done
 DERIVATIVE_PATCHES := $(wildcard derivative/rtl.patch derivative/model.patch derivative/tb.patch)
 DERIVATIVE_SYNTH_DIR := $(DERIVATIVE_DIR)/synth
 DERIVATIVE_NETLIST := $(DERIVATIVE_SYNTH_DIR)/$(DERIVATIVE).v
@@ -21,46 +23,65 @@ DERIVATIVE_DESIGN := import json, os, sys; \
   d["files"] = files; \
   json.dump(d, open(root + "/design.json", "w"), indent=2)
 
+# Paths of the copy's design description count from the project's root, as sign-off reads them
+DERIVATIVE_PATHS := import json, sys; \
+  built, root = sys.argv[1:3]; \
+  d = json.load(open(built + "/design.json")); \
+  d["files"] = [root + "/" + f for f in d["files"]]; \
+  d["bench"]["files"] = [root + "/" + f for f in d["bench"]["files"]]; \
+  d["bench"]["data"] = [root + "/" + f for f in d["bench"]["data"]]; \
+  d["spec"] = "doc/interface.rst"; \
+  d["model"] = root + "/" + d["model"]; \
+  json.dump(d, open(built + "/design.json", "w"), indent=2)
+
 .PHONY: derivative-src derivative-synth
 
-derivative-src: $(DERIVATIVE_SRC)/design.json
+derivative-src: $(DERIVATIVE_STAMP)
 
 # The model and the testbench take the lane count of the copy's top, and the cases are generated
-# again for it. The testbench's DUT instance takes the top's name.
-$(DERIVATIVE_SRC)/design.json: $(ECO_PATCHES) $(DERIVATIVE_PATCHES) $(ECO_INPUTS) eco.mk derivative.mk
-	rm -rf $(DERIVATIVE_SRC)
-	mkdir -p $(DERIVATIVE_SRC)
-	cp -r rtl model tb tests design.json $(DERIVATIVE_SRC)/
+# again for it. The testbench's DUT instance takes the top's name. The copy is written beside the
+# last one and only files whose content changed replace theirs, so that synthesis and layout run
+# again only when their inputs changed.
+$(DERIVATIVE_STAMP): $(ECO_PATCHES) $(DERIVATIVE_PATCHES) $(ECO_INPUTS) eco.mk derivative.mk
+	rm -rf $(DERIVATIVE_NEW)
+	mkdir -p $(DERIVATIVE_NEW)
+	cp -r rtl model tb tests design.json $(DERIVATIVE_NEW)/
 	for patch in $(ECO_PATCHES) $(DERIVATIVE_PATCHES); do \
-	  patch -d $(DERIVATIVE_SRC) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$(DERIVATIVE): $$patch does not apply"; exit 1; }; \
+	  patch -d $(DERIVATIVE_NEW) -p1 -s --no-backup-if-mismatch < $$patch || { echo "$(DERIVATIVE): $$patch does not apply"; exit 1; }; \
 	done
-	python3 -c '$(DERIVATIVE_DESIGN)' $(DERIVATIVE_SRC) $(DERIVATIVE)
+	python3 -c '$(DERIVATIVE_DESIGN)' $(DERIVATIVE_NEW) $(DERIVATIVE)
 
-	lanes=$$(sed -n -E 's/^\s*localparam int LANES = ([0-9]+);.*/\1/p' $(DERIVATIVE_SRC)/rtl/$(DERIVATIVE).sv); \
+	lanes=$$(sed -n -E 's/^\s*localparam int LANES = ([0-9]+);.*/\1/p' $(DERIVATIVE_NEW)/rtl/$(DERIVATIVE).sv); \
 	[[ "$$lanes" =~ ^[0-9]+$$ ]] || { echo "$(DERIVATIVE): no single LANES in rtl/$(DERIVATIVE).sv"; exit 1; }; \
-	sed -i -E "s/^LANES = [0-9]+$$/LANES = $$lanes/" $(DERIVATIVE_SRC)/model/wabash_model.py; \
-	sed -i -E "s/^(\s*localparam int LANES = )[0-9]+;/\1$$lanes;/" $(DERIVATIVE_SRC)/tb/tb_wabash_corr.sv; \
-	sed -i -E "s/^(\s*)wabash_corr( +dut \()/\1$(DERIVATIVE)\2/" $(DERIVATIVE_SRC)/tb/*.sv; \
-	grep -qx "LANES = $$lanes" $(DERIVATIVE_SRC)/model/wabash_model.py \
-	  && grep -qE "^\s*localparam int LANES = $$lanes;" $(DERIVATIVE_SRC)/tb/tb_wabash_corr.sv \
-	  && grep -qE "^\s*$(DERIVATIVE) +dut \(" $(DERIVATIVE_SRC)/tb/tb_wabash_corr.sv \
+	sed -i -E "s/^LANES = [0-9]+$$/LANES = $$lanes/" $(DERIVATIVE_NEW)/model/wabash_model.py; \
+	sed -i -E "s/^(\s*localparam int LANES = )[0-9]+;/\1$$lanes;/" $(DERIVATIVE_NEW)/tb/tb_wabash_corr.sv \
+	  $(DERIVATIVE_NEW)/tb/xprop_tb.sv; \
+	sed -i -E "s/^(\s*)wabash_corr( +dut \()/\1$(DERIVATIVE)\2/" $(DERIVATIVE_NEW)/tb/*.sv; \
+	grep -qx "LANES = $$lanes" $(DERIVATIVE_NEW)/model/wabash_model.py \
+	  && grep -qE "^\s*localparam int LANES = $$lanes;" $(DERIVATIVE_NEW)/tb/tb_wabash_corr.sv \
+	  && grep -qE "^\s*localparam int LANES = $$lanes;" $(DERIVATIVE_NEW)/tb/xprop_tb.sv \
+	  && grep -qE "^\s*$(DERIVATIVE) +dut \(" $(DERIVATIVE_NEW)/tb/tb_wabash_corr.sv \
 	  || { echo "$(DERIVATIVE): the model or the testbench did not take LANES = $$lanes"; exit 1; }; \
 	echo "$(DERIVATIVE): LANES = $$lanes"
 
-	python3 -B $(DERIVATIVE_SRC)/model/make_cases.py > $(DERIVATIVE_DIR)/make_cases.log 2>&1 \
+	python3 -B $(DERIVATIVE_NEW)/model/make_cases.py > $(DERIVATIVE_DIR)/make_cases.log 2>&1 \
 	  || { tail -5 $(DERIVATIVE_DIR)/make_cases.log; exit 1; }
-	python3 -c '$(ECO_DESIGN_PATHS)' $(DERIVATIVE_SRC)
+	python3 -c '$(DERIVATIVE_PATHS)' $(DERIVATIVE_NEW) $(DERIVATIVE_SRC)
+	mkdir -p $(DERIVATIVE_SRC)
+	rsync -rc --delete $(DERIVATIVE_NEW)/ $(DERIVATIVE_SRC)/
+	rm -rf $(DERIVATIVE_NEW)
+	touch $@
 
 DERIVATIVE_DESIGN_FIELD = $(shell python3 -c 'import json; d = json.load(open("$(DERIVATIVE_SRC)/design.json")); \
   print(" ".join(d["$(1)"]) if isinstance(d["$(1)"], list) else d["$(1)"])' 2>/dev/null)
 
 # Synthesis of the copy with the released chip's settings, for the top that its design names
-derivative-synth: $(DERIVATIVE_SRC)/design.json
+derivative-synth: $(DERIVATIVE_STAMP)
 	$(MAKE) --no-print-directory synth SYNTH_DIR=$(DERIVATIVE_SYNTH_DIR) \
 	  SYNTH_TOP=$(call DERIVATIVE_DESIGN_FIELD,top) RTL_FILES="$(call DERIVATIVE_DESIGN_FIELD,files)"
 
 ifneq ($(SYNTH_DIR),$(DERIVATIVE_SYNTH_DIR))
-$(DERIVATIVE_NETLIST): $(DERIVATIVE_SRC)/design.json
+$(DERIVATIVE_NETLIST): $(DERIVATIVE_STAMP)
 	$(MAKE) --no-print-directory derivative-synth
 endif
 
@@ -74,7 +95,7 @@ DERIVATIVE_MAKE = DESIGN_NAME=$(DERIVATIVE) $(MAKE) --no-print-directory PNR_DIR
 
 DERIVATIVE_STAGES := floorplan pdn place cts route final gds picture
 .PHONY: $(addprefix derivative-,$(DERIVATIVE_STAGES))
-$(addprefix derivative-,$(DERIVATIVE_STAGES)): derivative-%: $(DERIVATIVE_SRC)/design.json
+$(addprefix derivative-,$(DERIVATIVE_STAGES)): derivative-%: $(DERIVATIVE_STAMP)
 	$(DERIVATIVE_MAKE) $*
 
 # The project's own checks on the grade's database, as make signoff runs them on the released chip
@@ -89,18 +110,18 @@ DERIVATIVE_CHECK = $(DERIVATIVE_MAKE) SIGNOFF_CONFIG=$(DERIVATIVE_SIGNOFF_CONFIG
 .PHONY: derivative-floorplan-check derivative-equivalence-place derivative-equivalence-final derivative-checks \
   derivative-signoff derivative-early
 
-derivative-floorplan-check: $(DERIVATIVE_SRC)/design.json
+derivative-floorplan-check: $(DERIVATIVE_STAMP)
 	$(DERIVATIVE_CHECK) check-floorplan
 
-derivative-early: $(DERIVATIVE_SRC)/design.json
+derivative-early: $(DERIVATIVE_STAMP)
 	signoff run $(DERIVATIVE_SIGNOFF_CONFIG) --early $(DERIVATIVE_PNR_DIR)/3_place.def --out $(CI_DIR)/$(DERIVATIVE)-early
 
-derivative-equivalence-place derivative-equivalence-final: derivative-equivalence-%: $(DERIVATIVE_SRC)/design.json
+derivative-equivalence-place derivative-equivalence-final: derivative-equivalence-%: $(DERIVATIVE_STAMP)
 	$(DERIVATIVE_CHECK) equivalence EQ_NETLIST=$(DERIVATIVE_PNR_DIR)/$(if $(filter place,$*),3_place,6_final).v \
 	  EQ_NAME=$(DERIVATIVE)_$*
 
 # Every script runs, and the target fails if any did
-derivative-checks: $(DERIVATIVE_SRC)/design.json
+derivative-checks: $(DERIVATIVE_STAMP)
 	@status=0; \
 	$(DERIVATIVE_CHECK) scan-shift DFT_NETLIST=$(DERIVATIVE_PNR_DIR)/6_final.v || status=1; \
 	$(DERIVATIVE_CHECK) xprop || status=1; \
@@ -122,3 +143,7 @@ derivative-signoff: derivative-gds
 	$(MAKE) --no-print-directory derivative-checks || status=1; \
 	echo "derivative-signoff: status $$status"; \
 	exit $$status
+
+# One of the project's scripts on the grade, by name: make derivative-check-NAME
+derivative-check-%: $(DERIVATIVE_STAMP)
+	$(DERIVATIVE_CHECK) $*
