@@ -266,8 +266,10 @@ estimate of 700,000 um2 of cells gave 1,890 um.
      - ``u_hist`` at the south edge (MX) and ``u_acc`` above it (R0), facing a channel of about
        130 um with the accumulation unit and room for the late change
    * - Middle band
-     - lanes 0 to ``LANES`` - 1 from west to east; context loads travel east from ``u_ctx`` and stores
-       return west on the same chain, and dumps travel east to the accumulation unit
+     - the lanes, which the placer interleaves east of the centre column; context loads travel from
+       ``u_ctx`` along the lane chain and stores return on it, and dumps travel to the accumulation
+       unit. Strips of one lane each, west to east, were tried in the eight-lane grade and cost the
+       clock tree 1.4 ns of skew (see Eight-lane grade)
    * - East middle
      - ``spi_slave`` and ``host_interface``, next to the SPI pads
    * - West edge
@@ -330,3 +332,60 @@ leaf buffers of their own, fed from the nearest net one level up, to stay within
 The new flops are swapped for scan flops and threaded into the chain that passes ``u_acc``. Repair
 and hold fixing touch only new nets, the changed nets are routed again incrementally, and fill,
 checks and the GDS follow as for the frozen chip.
+
+Eight-lane grade
+----------------
+
+The eight-lane grade ``wabash_corr48`` serves all 48 channels of the requirements in six passes,
+for boards that need them. It is a second level of this repository with the delivered function,
+the frozen RTL with the late change, at ``LANES`` = 8, in the same package with the same pads,
+pins and SRAMs. ``make derivative-src`` writes its sources under ``build/wabash_corr48/src`` from
+``rtl/``, ``eco/`` and the grade's own patches in ``derivative/`` (the top ``wabash_corr48`` in its
+own file with ``LANES`` = 8), and the model and the testbench take their lane count from that
+top. Its sign-off configuration is ``signoff/wabash_corr48.toml``.
+
+Size and outline
+~~~~~~~~~~~~~~~~
+
+The first synthesis gives 61,820 cells (57,370 logic cells, 11,108 flops), 9,536 more than the
+frozen chip. With scan flops the cells take 1,130,576 um2 and the macros 1,185,224 um2, so at the
+starting utilization of 53% the floorplan script derives a core of 2,090.40 by 2,090.34 um
+(4.37 mm2) and, with the pad ring and bond pads, a die of 2,817 um square.
+
+Schedule
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Cycles
+     - At eight lanes
+   * - Reload of ``N`` aided slots, at worst delaying a pass boundary
+     - 2N + 7, and one a host slot
+     - 115 to 119 at 54 slots
+   * - Six quiet pass boundaries, ``LANES`` loads and stores each over the chain
+     - 6 x (5 x ``LANES`` + 22), a few more with host slots
+     - 372, about 384
+   * - Six passes of 16,368 samples
+     - 98,208
+     - 98,208
+   * - Last store, ``LANES`` dumps of about 10 cycles
+     - 10 x ``LANES`` + 5
+     - about 85
+   * - Total
+     -
+     - about 98,800 of 106,000 (93%)
+
+The workload prints the longest pass boundary that it measured.
+
+Floorplan and clock
+~~~~~~~~~~~~~~~~~~~
+
+The grade uses the frozen chip's floorplan script, which sizes the core from the netlist and
+puts the SRAMs in the same corners with the same orientations, halos and layer rules. The placement
+run of the grade compares lanes held in strips with lanes placed freely. The strips lengthened the
+chains and the reset release and spread the ``clk`` tree to 1.39 ns of skew, while free placement
+kept 0.56 ns and every lane path above +1 ns, so the grade is placed freely. Each lane keeps its
+own register of the broadcast sample, and that hop has about 6 ns to spare, so the broadcast needs
+no change. The clock tree, scan chains and grid are built by the same stage scripts.
