@@ -226,3 +226,115 @@ were written for them.
      - minor
      - The plan's section on the late change gives them.
      - the ECO run's clock report and scan shift simulation
+
+Review of the eight-lane grade
+------------------------------
+
+The eight-lane grade ``wabash_corr48`` changes the lane count and the floorplan, so the
+requirements, the plan and the specification had the same review before its floorplan was
+written, by a reader who had no part in them and worked cases at ``LANES`` = 8 by hand. The cases
+D1 to D6 came from an earlier reading of the plan, and R1 to R7 from this review. The cases that
+held are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - With 48 aided slots a second commit, in the core two cycles after the first, is kept and
+       gets its last rate word about 203 cycles after it arrived, while ``TIMING_MAX`` restarts with
+       the second reload.
+     - moderate
+     - The specification of release 1.0.1 gives the 120-cycle bound for a commit that finds no
+       reload running, 4N + 21 cycles for a kept one, and what ``TIMING_MAX`` counts. Over the SPI
+       port two commits are at least about 106 cycles apart, so that is the spacing that the bench
+       reaches.
+     - ``host`` (with ``commit_during_reload``) on both grades
+   * - D2
+     - The grade's CI steps on a netlist about 19% larger would take CI from 1,019 s to 1,800 to
+       2,000 s if run one after another.
+     - moderate
+     - The grade's steps run beside the released chip's on the machine's cores.
+     - CI time in the README
+   * - D3
+     - The schedule table gave six-lane figures. A quiet pass boundary takes about 5 x ``LANES`` + 22
+       cycles (63 at eight lanes, 65 with host slots), and the last store waits for ``LANES`` dumps of
+       about 10 cycles each.
+     - minor
+     - The plan gives both as formulas in ``LANES``.
+     - ``workload`` prints the longest pass boundary
+   * - D4
+     - A workload of 48 aided slots would measure about 102 cycles and let an 18-cycle regression
+       of the 54-slot bound through.
+     - minor
+     - The workload keeps 54 aided slots, all running slots among them.
+     - ``workload`` (``FIGURE reload_cycles``)
+   * - D5
+     - The band keeps its length at eight lanes while each lane's share narrows from about 335 to
+       261 um, with a third more chain and dump registers and broadcast loads.
+     - minor
+     - The placement run records the broadcast and chain paths and the placed density of the band
+       and the pin channels, with lanes in strips and placed freely.
+     - the placement run of the grade
+   * - D6
+     - The inverted-clock SPI output flops must lead their chain, because behind a rising-edge flop
+       they lose its captured bit.
+     - minor
+     - The same stitching script as the released chip.
+     - scan shift simulation through every chain of the grade
+   * - R1
+     - ``CHAN_AIDING`` keeps all 64 bits and the reload visits every aided slot, the 16 that never
+       run included. All ones gives 2 x 64 + 7 = 135 cycles against 120, on both grades.
+     - high
+     - None in the RTL: the specification states the bound for up to 54 aided slots and that an
+       aided slot that never runs adds two cycles. Both grades keep one register behaviour, so one
+       host driver serves both.
+     - ``workload`` at 54 aided slots
+   * - R2
+     - The kept commit had no bound that holds, and at 48 aided slots a kept commit cannot be
+       produced from the pins at 25 MHz.
+     - moderate
+     - As D1. At 54 aided slots the kept commit is reached from the pins.
+     - ``host`` (with ``commit_during_reload``)
+   * - R3
+     - Commits in every SPI transaction hold ``u_ctx`` for the reloads, so at 52 or more aided
+       slots a pass boundary waits until the commits stop and blocks are dropped with ``OVERRUN``.
+     - moderate
+     - None in the RTL. The reload has the port first, as specified, and ``OVERRUN`` reports the
+       dropped blocks.
+     - not covered by a bench run at eight lanes
+   * - R4
+     - A commit during a pass boundary can rewrite word 0 of a slot that has already loaded it, so
+       that slot runs the pass on the old rate while the others take the new one.
+     - moderate
+     - None in the RTL. A slot takes the new rate at its first pass start after the reload wrote its
+       word 0.
+     - not covered by a bench run that sweeps the commit over a boundary
+   * - R5
+     - From the plan's figures, the south-east channel could not hold the accumulation unit and the
+       late change.
+     - moderate
+     - None needed: the placed grade has 22.5% cell density in that channel.
+     - the placement run of the grade
+   * - R6
+     - The locked cell figure of 60,000 lies below the grade's own estimate.
+     - moderate
+     - The first synthesis gives 61,820 cells. Sign-off judges the count against the figure within
+       its own ratio.
+     - the first synthesis run; sign-off's size item
+   * - R7
+     - Plan and specification figures were the six-lane ones, and a late change that counted 36
+       flags would leave slots 36 to 47 without one.
+     - minor
+     - The flags follow ``6 * LANES`` in the RTL. The plan and the specification give the grade's
+       figures.
+     - ``saturation`` with clamps on slots of the two highest lanes
+
+The widths and address maps hold 64 slots whatever the lane count, the accumulation unit keeps up
+with 24 dumps a pass, the clamp path does not change, and the chain hops get shorter. The clock
+tree and the static drop were left to the layout runs.

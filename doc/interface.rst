@@ -1,11 +1,58 @@
 Wabash-CORR interface specification
 ===================================
 
-Wabash-CORR correlates 2-bit GNSS front-end samples against the replicas of up to 36 channels and hands
-the host coherent sums over a quad SPI port. This document gives what is seen at the pins and
+Wabash-CORR correlates 2-bit GNSS front-end samples against the replicas of up to 36 channels (48 in
+the eight-lane grade) and hands the host coherent sums over a quad SPI port. This document gives what is seen at the pins and
 registers, fully enough to verify from. The plan (plan.rst) derives the sizes and budgets behind it.
-Throughout, ``LANES`` is the number of correlator lanes (6), a channel slot is a number from 0 to 63,
-and a block is 16,368 front-end samples (1 ms).
+Throughout, ``LANES`` is the number of correlator lanes (6, or 8 in the eight-lane grade), a channel
+slot is a number from 0 to 63, and a block is 16,368 front-end samples (1 ms).
+
+Grades
+------
+
+The chip comes in two grades built from the same RTL, with the same pins, registers and memory
+windows. Both carry the saturating sums of the late change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Grade
+     - ``LANES``
+     - Running slots
+     - ``ID`` bits 15:0
+   * - ``wabash_corr``
+     - 6
+     - 0 to 35
+     - 0x0006
+   * - ``wabash_corr48``
+     - 8
+     - 0 to 47
+     - 0x0008
+
+The host reads ``ID`` after reset and takes the number of running slots as six times bits 15:0.
+Bits 63:16 read the same in both grades. The registers and memories keep all 64 slots in both
+grades, and slots from ``6 * LANES`` up behave as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Slots from ``6 * LANES`` to 63
+   * - ``CHAN_ENABLE`` bits
+     - Read back as written, and never start a pass, a load, a store or a dump.
+   * - ``CHAN_AIDING`` bits
+     - Read back as written. A commit reloads these slots too, two cycles each, and they count
+       towards the 54 aided slots for which the reload bound is stated, so the host leaves them 0.
+   * - ``ACC_VALID`` bits
+     - Read 0.
+   * - ``ACC_OVERFLOW`` bits
+     - Read 0 and ignore writes.
+   * - Context, accumulator, history and prediction words
+     - Plain memory for the host. No lane or dump touches them.
+
+A pass boundary loads and stores up to ``LANES`` contexts, and the block's last store waits for up
+to ``LANES`` dumps, so both take longer in the eight-lane grade. A pass still takes 16,368 cycles
+and the reload bound does not depend on ``LANES``.
 
 Pins
 ----
