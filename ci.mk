@@ -72,7 +72,8 @@ ci-derivative-floorplan: ci-derivative-flow
 	$(MAKE) derivative-floorplan-check
 
 # Whole sign-off, outside CI: the flow from the RTL to GDS, the sign-off command on every check,
-# mode and corner, and the project's own scripts. Every step runs, and the target fails if any did.
+# mode and corner, and the project's own scripts, for the frozen chip, its ECO and the eight-lane
+# grade. Every step runs, and the target fails if any did.
 SIGNOFF_OUT := build/signoff/wabash_corr
 # --record renews runs/signoff.csv from a whole run
 SIGNOFF_FLAGS ?=
@@ -81,7 +82,7 @@ STRAP_LEFS := $(addprefix $(FLOW_HOME)/platforms/ihp-sg13g2/lef/,sg13g2_tech.lef
   RM_IHPSG13_1P_512x64_c2_bm_bist.lef RM_IHPSG13_1P_256x64_c2_bm_bist.lef)
 
 .PHONY: signoff
-signoff: gds eco-gds
+signoff: gds eco-gds derivative-gds
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) scan-shift DFT_NETLIST=$(PNR_DIR)/6_final.v || status=1; \
@@ -97,6 +98,8 @@ signoff: gds eco-gds
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) eco-checks || status=1; \
 	echo "signoff: own scripts and sign-off of the frozen chip and the ECO done, status $$status"; \
+	$(MAKE) derivative-signoff || status=1; \
+	echo "signoff: the frozen chip, the ECO and the eight-lane grade done, status $$status"; \
 	exit $$status
 
 # Strap current and utilization must fail on bad inputs: currents twenty times those of the IR
