@@ -1,7 +1,7 @@
 Late change: reference model with saturating coherent sums, per-slot overflow flags and the saturation scenarios
 --- a/model/make_cases.py
 +++ b/model/make_cases.py
-@@ -921,4 +921,6 @@
+@@ -943,4 +943,6 @@
  
  
  if __name__ == "__main__":
@@ -10,7 +10,7 @@ Late change: reference model with saturating coherent sums, per-slot overflow fl
      sys.exit(main(sys.argv[1:]))
 --- a/model/saturation_cases.py
 +++ b/model/saturation_cases.py
-@@ -0,0 +1,433 @@
+@@ -0,0 +1,444 @@
 +"""Scenarios of the saturating coherent sums and the overflow flags, played after other scripts."""
 +
 +import wabash_model as m
@@ -102,11 +102,11 @@ Late change: reference model with saturating coherent sums, per-slot overflow fl
 +    return {(slot, tap): pack(*sums[slot][block][tap]) for slot in slots for tap in range(3)}
 +
 +
-+def plan_saturation(rng, sums, slots):
++def plan_saturation(rng, sums, slots, must):
 +    """Presets for the second dump (block index 1) of the interval. Every tap clamps at both bounds
 +    in I and in Q, and some words stay at their bound at the third dump while others are pushed
-+    back. Slot `quiet` ends one word exactly on each bound. Slot `again` clamps at the third dump
-+    too, `held` and `cleared` do not."""
++    back. Every slot of `must` clamps. Slot `quiet` ends one word exactly on each bound. Slot
++    `again` clamps at the third dump too, `held` and `cleared` do not."""
 +    def total(slot, word, block):
 +        tap, half = word
 +        return sums[slot][block][tap][half]
@@ -119,6 +119,8 @@ Late change: reference model with saturating coherent sums, per-slot overflow fl
 +
 +    for _ in range(5000):
 +        quiet, held, cleared = rng.sample(slots, 3)
++        if quiet in must:
++            continue
 +        exact = {}
 +        for direction in (1, -1):
 +            choices = [word for word in WORDS if direction_of(quiet, word) == direction]
@@ -158,8 +160,9 @@ Late change: reference model with saturating coherent sums, per-slot overflow fl
 +                if any(key[1:] == word and value == direction for key, value in targets.items()):
 +                    continue
 +                choices = [slot for slot in slots if free(slot, word, direction)]
++                missing = [slot for slot in choices if slot in must and not any(key[0] == slot for key in targets)]
 +                if choices:
-+                    add(rng.choice(choices), word)
++                    add(rng.choice(missing or choices), word)
 +        if len(targets) < 12:
 +            continue
 +
@@ -175,6 +178,8 @@ Late change: reference model with saturating coherent sums, per-slot overflow fl
 +        paths = {key: walk(start, [total(key[0], key[1:], block) for block in (1, 2)])[1]
 +                 for key, start in starts.items() if key[0] != quiet}
 +        clamped = sorted({key[0] for key, path in paths.items() if path[0]})
++        if held not in clamped or cleared not in clamped or not set(must) <= set(clamped):
++            continue
 +        again = [slot for slot in clamped if any(paths[key][1] for key in paths if key[0] == slot)]
 +        if not again or any(paths[key][1] for key in paths if key[0] in (held, cleared)):
 +            continue
@@ -201,7 +206,12 @@ Late change: reference model with saturating coherent sums, per-slot overflow fl
 +    sats = cases.satellites(71, 6)
 +    stream = cases.make_stream(sats, 5, 72)
 +    sc.add_stream_blocks(stream)
-+    slots = list(range(2 * m.LANES))
++
++    # the last two passes, so that the flags of the highest slots are set; the first slot of the
++    # last pass and its two highest lanes always clamp
++    slots = list(range(m.RUNNING_SLOTS - 2 * m.LANES, m.RUNNING_SLOTS))
++    first = slots[0]
++    must = [m.RUNNING_SLOTS - m.LANES, m.RUNNING_SLOTS - 2, m.RUNNING_SLOTS - 1]
 +    contexts = {}
 +    for slot in slots:
 +        contexts[slot] = sats[slot % 6].context(0, early_offset=rng.choice([0, 0, 1, -1]),
@@ -209,7 +219,7 @@ Late change: reference model with saturating coherent sums, per-slot overflow fl
 +                                                reserved=rng.getrandbits(8))
 +    predictions = {epoch: cases.random_word(rng) for epoch in cases.slot_epochs(contexts)}
 +    sums = block_sums(contexts, stream, predictions)
-+    plan = plan_saturation(rng, sums, slots)
++    plan = plan_saturation(rng, sums, slots, must)
 +    clamped = plan["clamped"]
 +    again = plan["again"]
 +    held = plan["held"]
@@ -273,9 +283,9 @@ Late change: reference model with saturating coherent sums, per-slot overflow fl
 +    for word in range(3):
 +        cases.write_slot_words(sc, word, slots, [contexts[slot][word] for slot in slots])
 +    cases.write_predictions(sc, predictions)
-+    cases.preset_history(sc, rng, 0, len(slots))
-+    sc.burst_write(m.acc_address(0, 0, 0), [before[(slot, tap)] for slot in slots for tap in range(4)])
-+    cases.preset_acc(sc, rng, 1, 0, len(slots))
++    cases.preset_history(sc, rng, first, len(slots))
++    sc.burst_write(m.acc_address(0, first, 0), [before[(slot, tap)] for slot in slots for tap in range(4)])
++    cases.preset_acc(sc, rng, 1, first, len(slots))
 +
 +    sc.wait_edge(1, 200)
 +    sc.write(REG(m.REG_CHAN_ENABLE), sum(1 << slot for slot in slots))
@@ -286,8 +296,8 @@ Late change: reference model with saturating coherent sums, per-slot overflow fl
 +    read_overflow(sc, [], "first dumps")
 +    read_bank(sc, 0, slots, first_dump_words(sums, slots, 0), "first dumps write")
 +    sc.label("presets")
-+    sc.burst_write(m.acc_address(0, 0, 0), [presets[(slot, tap)] for slot in slots for tap in range(4)])
-+    cases.read_acc(sc, 0, 0, len(slots))
++    sc.burst_write(m.acc_address(0, first, 0), [presets[(slot, tap)] for slot in slots for tap in range(4)])
++    cases.read_acc(sc, 0, first, len(slots))
 +
 +    sc.wait_edge(3, 5800)
 +    sc.label("clamping dumps")
@@ -341,7 +351,7 @@ Late change: reference model with saturating coherent sums, per-slot overflow fl
 +        for tap in range(4):
 +            halves = [bound(1 if tap < 3 and sums[slot][4][tap][half] > 0 else -1) for half in range(2)]
 +            fifth[(slot, tap)] = pack(*halves)
-+    sc.burst_write(m.acc_address(1, 0, 0), [fifth[(slot, tap)] for slot in slots for tap in range(4)])
++    sc.burst_write(m.acc_address(1, first, 0), [fifth[(slot, tap)] for slot in slots for tap in range(4)])
 +
 +    sc.wait_edge(6, 5800)
 +    sc.label("first dumps after swap")
@@ -358,9 +368,10 @@ Late change: reference model with saturating coherent sums, per-slot overflow fl
 +
 +
 +def plan_clamps(rng, sums, slots, count):
-+    """Presets for the second dump that clamp one word of each of `count` slots and none of the rest."""
++    """Presets for the second dump that clamp one word of each of `count` slots, the two highest
++    lanes among them, and none of the rest."""
 +    presets = {}
-+    flagged = rng.sample(slots, count)
++    flagged = slots[-2:] + rng.sample(slots[:-2], count - 2)
 +    for slot in slots:
 +        for tap in range(4):
 +            presets[(slot, tap)] = [rng.randrange(-MODERATE, MODERATE) for _ in range(2)]
@@ -383,7 +394,7 @@ Late change: reference model with saturating coherent sums, per-slot overflow fl
 +    slots = list(range(m.LANES))
 +    contexts = {}
 +    for start in (0, 2):
-+        contexts[start] = {slot: sats[slot].context(start * m.SAMPLES_PER_BLOCK,
++        contexts[start] = {slot: sats[slot % len(sats)].context(start * m.SAMPLES_PER_BLOCK,
 +                                                    carrier_offset=rng.uniform(-20, 20),
 +                                                    reserved=rng.getrandbits(8)) for slot in slots}
 +    every_context = dict(enumerate(list(contexts[0].values()) + list(contexts[2].values())))
@@ -551,7 +562,7 @@ Late change: reference model with saturating coherent sums, per-slot overflow fl
      for test in tests:
 --- a/model/timeline.py
 +++ b/model/timeline.py
-@@ -86,6 +86,8 @@
+@@ -87,6 +87,8 @@
          register = word & 0xFF
          if register in (m.REG_ACC_VALID, m.REG_ACC_STATUS, m.REG_IRQ_STATUS):
              return ("accstate",)
@@ -560,7 +571,7 @@ Late change: reference model with saturating coherent sums, per-slot overflow fl
          return ("reg", register)
      return ("other", region)
  
-@@ -585,6 +587,7 @@
+@@ -591,6 +593,7 @@
          # a dump writes one history word; an ms count written out of range gives no known word
          indices = range(8) if dump.ms_start > 19 else [dump.ms_start // 4]
          resources += [("hist", (index << 6) | slot) for index in indices]

@@ -239,29 +239,31 @@ def slot_epochs(contexts):
 # Scenarios
 
 def workload():
-    """Two passes of 2 x LANES slots with every other slot aided, a commit with the L1 scales in
-    every block, a bank swap after three blocks, and a reload of 54 aided slots."""
+    """Two passes of 2 x LANES slots with every other slot aided, a commit with the L1 scales, a
+    bank swap and a reload of 54 aided slots. Then a block of six passes with every running slot
+    enabled and aided, a reload during its first pass and a bank swap after it. The pass boundary
+    comes from the times of the two swaps."""
     sc = Scenario("workload", 101)
     rng = sc.rng
     sats = satellites(11)
     sc.add_stream_blocks(make_stream(sats, 2, 12))
     slots = list(range(2 * m.LANES))
+    running = list(range(m.RUNNING_SLOTS))
     aided = sum(1 << slot for slot in slots if slot % 2)
-    tracked = {slot: sats[(slot // 2) % len(sats)] for slot in slots}
+    tracked = {slot: sats[(slot // 2) % len(sats)] for slot in running}
 
     contexts = {}
-    for slot in slots:
+    for slot in running:
         offset = 0 if slot % 2 == 0 else rng.choice([-3, -2, 2, 3])
         contexts[slot] = tracked[slot].context(0, early_offset=offset, carrier_offset=rng.uniform(-40, 40),
                                                reserved=rng.getrandbits(8))
     velocity = [rng.uniform(-40.0, 40.0) for _ in range(3)]
     drift = rng.uniform(-150.0, 150.0)
 
-    # each aided slot's range-rate term completes its satellite's Doppler for this velocity and drift
+    # each running slot's range-rate term completes its satellite's Doppler for this velocity and drift
     geometry = [geometry_word(rng) for _ in range(64)]
-    for slot in slots:
-        if slot % 2:
-            geometry[slot] = tracking_geometry(rng, tracked[slot].doppler, velocity, drift)
+    for slot in running:
+        geometry[slot] = tracking_geometry(rng, tracked[slot].doppler, velocity, drift)
 
     sc.chip_reset(200)
     sc.label("workload reset")
@@ -270,16 +272,16 @@ def workload():
     sc.label("workload setup")
     sc.write(REG(m.REG_RATE_BASE), (NOMINAL_CODE_RATE << 32) | 0)
     sc.write(REG(m.REG_RATE_SCALE), scale_word(CARRIER_SCALE_L1, CODE_SCALE_L1))
-    sc.write(REG(m.REG_ACC_CONFIG), 3 | (4 << 16))
+    sc.write(REG(m.REG_ACC_CONFIG), 2 | (4 << 16))
     sc.write(REG(m.REG_IRQ_ENABLE), 1)
     sc.write(REG(m.REG_CHAN_AIDING), aided)
     write_slot_words(sc, 3, list(range(64)), geometry)
     for word in range(3):
-        write_slot_words(sc, word, slots, [contexts[slot][word] for slot in slots])
+        write_slot_words(sc, word, running, [contexts[slot][word] for slot in running])
     preset_predictions(sc, rng, slot_epochs(contexts))
-    preset_history(sc, rng, 0, len(slots))
+    preset_history(sc, rng, 0, len(running))
     for bank in (0, 1):
-        preset_acc(sc, rng, bank, 0, len(slots))
+        preset_acc(sc, rng, bank, 0, len(running))
     commit_vehicle(sc, rng, velocity, drift)
     sc.wait_ns(3000)
     read_slot_words(sc, 0, 0, len(slots))
@@ -290,37 +292,57 @@ def workload():
     sc.wait_edge(1, 200)
     sc.write(REG(m.REG_CHAN_ENABLE), (1 << len(slots)) - 1)
 
-    for block in (2, 3):
-        sc.wait_edge(block, 1200)
-        sc.read_expect(REG(m.REG_STATUS), 0b0100 | (block % 2))
-        sc.wait_edge(block, 5800)
-        sc.label(f"workload block {block - 1}")
-        sc.read_expect(REG(m.REG_STATUS), block % 2)
-        sc.read_expect(REG(m.REG_TIME_NOW), block, mask=m.MASK32)
-        read_slot_words(sc, 1, 0, len(slots))
-        read_slot_words(sc, 2, 0, len(slots))
-        read_history(sc, 0, len(slots))
-        read_acc(sc, 0, 0, len(slots))
-        sc.read(REG(m.REG_ACC_STATUS))
-        sc.read(REG(m.REG_ACC_VALID))
-        sc.read(REG(m.REG_IRQ_STATUS))
-        sc.expect_irq(1 if block == 3 else 0)
-        if block == 3:
-            sc.write(REG(m.REG_IRQ_STATUS), 1)
-            sc.read(REG(m.REG_IRQ_STATUS))
-            sc.expect_irq(0)
-        commit_vehicle(sc, rng, velocity, drift)
-        sc.wait_ns(3000)
-        read_slot_words(sc, 0, 0, len(slots))
+    sc.wait_edge(2, 1200)
+    sc.read_expect(REG(m.REG_STATUS), 0b0100)
+    sc.wait_edge(2, 5800)
+    sc.label("workload block 1")
+    sc.read_expect(REG(m.REG_STATUS), 0)
+    sc.read_expect(REG(m.REG_TIME_NOW), 2, mask=m.MASK32)
+    read_slot_words(sc, 1, 0, len(slots))
+    read_slot_words(sc, 2, 0, len(slots))
+    read_history(sc, 0, len(slots))
+    read_acc(sc, 0, 0, len(slots))
+    sc.read(REG(m.REG_ACC_STATUS))
+    sc.read(REG(m.REG_ACC_VALID))
+    sc.read(REG(m.REG_IRQ_STATUS))
+    sc.expect_irq(1)
+    sc.pass_boundary(2, measure=False)
+    sc.write(REG(m.REG_IRQ_STATUS), 1)
+    sc.read(REG(m.REG_IRQ_STATUS))
+    sc.expect_irq(0)
+    commit_vehicle(sc, rng, velocity, drift)
+    sc.wait_ns(3000)
+    read_slot_words(sc, 0, 0, len(slots))
 
     sc.label("workload figures")
-    sc.timing(0b101, pass_cycles=m.SAMPLES_PER_BLOCK, reload_bound=120)
+    sc.timing(0b100, pass_cycles=m.SAMPLES_PER_BLOCK, reload_bound=120)
     sc.write(REG(m.REG_CHAN_AIDING), (1 << 54) - 1)
     sc.write(REG(m.REG_TIMING_MAX), 0)
     sc.write(REG(m.REG_COMMIT), 1)
     sc.wait_ns(3000)
     read_slot_words(sc, 0, 0, 54)
     sc.timing(0b010, pass_cycles=0, reload_bound=120)
+
+    # every running slot, all of them among the 54 aided ones, and a bank swap after the block
+    sc.label("workload six passes")
+    sc.write(REG(m.REG_ACC_CONFIG), 1 | (4 << 16))
+    sc.write(REG(m.REG_CHAN_ENABLE), (1 << m.RUNNING_SLOTS) - 1)
+    sc.wait_edge(3, 1200)
+    commit_vehicle(sc, rng, velocity, drift)
+    sc.wait_edge(3, 13400)
+    sc.write(REG(m.REG_CHAN_ENABLE), 0)
+    sc.wait_edge(3, 15700)
+    sc.label("workload block 2")
+    sc.read(REG(m.REG_IRQ_STATUS))
+    sc.expect_irq(1)
+    sc.pass_boundary(m.PASSES, measure=True)
+    sc.timing(0b001, pass_cycles=m.SAMPLES_PER_BLOCK, reload_bound=120)
+    sc.read(REG(m.REG_ACC_STATUS))
+    sc.read(REG(m.REG_ACC_VALID))
+    for word in range(3):
+        read_slot_words(sc, word, 0, len(running))
+    read_acc(sc, 1, 0, len(running))
+    read_history(sc, 0, len(running))
     sc.end()
     return sc
 
@@ -496,7 +518,7 @@ def context():
     rng = sc.rng
     sats = satellites(31, 6)
     sc.add_stream_blocks(make_stream(sats, 2, 32))
-    all_slots = list(range(m.RUNNING_SLOTS + 12))
+    all_slots = list(range(min(64, m.RUNNING_SLOTS + 12)))
     contexts = {}
     drifts = {0: 250000, 1: -250000, 2: 600000, 3: -600000, 4: 900000, 5: -900000}
     for slot, delta in drifts.items():

@@ -97,8 +97,8 @@ def test_projection_l1_scales():
 
 
 def test_lanes_in_id():
-    assert m.CHIP_ID & 0xFFFF == m.LANES == 6
-    assert m.pass_slots(m.PASSES - 1)[-1] == m.RUNNING_SLOTS - 1 == 35
+    assert m.CHIP_ID & 0xFFFF == m.LANES
+    assert m.pass_slots(m.PASSES - 1)[-1] == m.RUNNING_SLOTS - 1 == 6 * m.LANES - 1
 
 
 def test_integrator_bound():

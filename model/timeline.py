@@ -39,6 +39,7 @@ OP_ABORT_READ = 0x10
 OP_FE_MARK = 0x11
 OP_RESET_IN_WRITE = 0x12
 OP_CORE_PERIOD = 0x13
+OP_BOUNDARY = 0x14
 
 SCRIPT_MAGIC = 0x5741425353430001
 
@@ -333,6 +334,11 @@ class Scenario:
         self._transaction(40)
         self._transaction(24)
         self._transaction(40)
+
+    def pass_boundary(self, passes, measure):
+        """The bench times irq's last rise from the completion of its block, which had `passes`
+        passes. The first call keeps it, the second prints the pass boundary from the two."""
+        self.commands.append(Command(OP_BOUNDARY, passes, 1 if measure else 0))
 
     def read_in_reset(self, address):
         """A read whose command arrives while the core is in reset: status 0x5A, data 0."""

@@ -78,6 +78,7 @@ module tb_wabash_corr;
   localparam int OP_FE_MARK = 8'h11;
   localparam int OP_RESET_IN_WRITE = 8'h12;
   localparam int OP_CORE_PERIOD = 8'h13;
+  localparam int OP_BOUNDARY = 8'h14;
 
   // Pins
 
@@ -201,6 +202,7 @@ module tb_wabash_corr;
 
   // Sample at edge n: the model stream from model_start on, else filler that the bench makes up.
   logic [3:0]  driven [HISTORY];
+  real         edge_time [HISTORY];
   logic [63:0] stream_mem [STREAM_WORDS];
   int unsigned stream_blocks = 0;
   longint      fe_edges = 0;
@@ -243,6 +245,7 @@ module tb_wabash_corr;
     forever begin
       @(posedge fe_clk);
       fe_edges++;
+      edge_time[fe_edges % HISTORY] = $realtime;
       #(FE_INPUT_DELAY);
       drive_sample(fe_edges);
     end
@@ -613,6 +616,9 @@ module tb_wabash_corr;
         OP_CORE_PERIOD: begin
           core_period_check(real'(a) / 1000.0);
         end
+        OP_BOUNDARY: begin
+          pass_boundary(int'(a), b[0]);
+        end
         default: begin
           fail($sformatf("unknown script operation %02h at word %0d", op_word[7:0], pc - 4));
           finish_run();
@@ -684,6 +690,49 @@ module tb_wabash_corr;
     end
     spi_write(REG_TIMING_MAX, 64'd0);
     read_check(REG_TIMING_MAX, 64'd0, '1, "after clearing");
+  endtask
+
+  // Pass boundary
+
+  // The bank swap after a block's last dump raises irq. Two blocks whose passes all have every
+  // lane enabled, with no host access at a boundary, differ in time from block completion to irq
+  // by their passes and the boundaries between them.
+  real irq_rise_cycles = -1.0;
+  real boundary_reference = 0.0;
+  int  boundary_reference_passes = 0;
+
+  initial forever begin
+    longint block_start;
+    @(posedge irq);
+    block_start = epoch_origin + SAMPLES_PER_BLOCK * ((fe_edges - epoch_origin) / SAMPLES_PER_BLOCK);
+    if (block_start > 0 && block_start <= fe_edges)
+      irq_rise_cycles = ($realtime - edge_time[block_start % HISTORY]) / clk_period;
+  end
+
+  task automatic pass_boundary(input int passes, input bit measure);
+    real boundary;
+    int count;
+    checks++;
+    if (irq_rise_cycles < 0.0) begin
+      fail($sformatf("pass boundary: irq did not rise after the block of %0d passes", passes));
+      return;
+    end
+    $display("%s: irq rose %0.1f cycles after the completion of a block of %0d passes", now_text(),
+             irq_rise_cycles, passes);
+    if (measure) begin
+      count = passes - boundary_reference_passes;
+      boundary = (irq_rise_cycles - boundary_reference - real'(count * SAMPLES_PER_BLOCK)) / real'(count);
+      $display("pass boundary: %0.1f cycles, the mean of the %0d boundaries that %0d passes add to %0d (at %0d lanes)",
+               boundary, count, passes, boundary_reference_passes, LANES);
+      checks++;
+      if (count <= 0 || boundary <= 0.0)
+        fail($sformatf("pass boundary of %0.1f cycles from %0d and %0d passes", boundary, passes,
+                       boundary_reference_passes));
+    end else begin
+      boundary_reference = irq_rise_cycles;
+      boundary_reference_passes = passes;
+    end
+    irq_rise_cycles = -1.0;
   endtask
 
   // Shared checks of the reset runs
@@ -1395,27 +1444,69 @@ module tb_wabash_corr;
 
   // Random host traffic with passes and reloads running
 
-  localparam int POOL = 5 * 64;
+  // Context words 0 to 2 and history words past the fifth of the slots that never run. 64 - 6 x LANES
+  // is never a multiple of 3, so entry k's word (k % 3) and slot (k % IDLE_SLOTS) differ for every k
+  // below 3 x IDLE_SLOTS.
+  localparam int IDLE_SLOTS = 64 - RUNNING_SLOTS;
+  localparam int IDLE_WORDS = 3 * IDLE_SLOTS < 64 ? 3 * IDLE_SLOTS : 64;
+  localparam int POOL = 3 * 64 + 2 * IDLE_WORDS;
   logic [63:0] shadow [POOL];
 
-  // Words that no chip activity writes: geometry, context words of slots that never run,
-  // predictions, history words past the fifth and accumulator tap 3
+  // Entry groups: geometry, idle context words, predictions, idle history words, accumulator tap 3
+  function automatic int pool_size(input int group);
+    return (group == 1 || group == 3) ? IDLE_WORDS : 64;
+  endfunction
+
+  function automatic int pool_group(input int index);
+    int group;
+    int first;
+    group = 0;
+    first = 0;
+    while (index >= first + pool_size(group)) begin
+      first += pool_size(group);
+      group++;
+    end
+    return group;
+  endfunction
+
+  function automatic int pool_first(input int group);
+    int first;
+    first = 0;
+    for (int g = 0; g < group; g++)
+      first += pool_size(g);
+    return first;
+  endfunction
+
+  // Words that no chip activity writes
   function automatic logic [23:0] pool_address(input int index);
+    int group;
     int k;
-    k = index % 64;
-    case (index / 64)
+    group = pool_group(index);
+    k = index - pool_first(group);
+    case (group)
       0: return ctx(3, k);
-      1: return ctx(k % 3, RUNNING_SLOTS + k % (64 - RUNNING_SLOTS));
+      1: return ctx(k % 3, RUNNING_SLOTS + k % IDLE_SLOTS);
       2: return REGION_PRED | 24'(600 + k);
-      3: return REGION_HIST | 24'(((5 + k / 22) << 6) | (k % 22 + 40));
+      3: return REGION_HIST | 24'(((5 + k % 3) << 6) | (RUNNING_SLOTS + k % IDLE_SLOTS));
       default: return REGION_ACC | 24'(((k % 2) << 8) | ((k / 2) << 2) | 3);
     endcase
   endfunction
 
   // geometry and predictions are contiguous and take bursts
   function automatic bit pool_contiguous(input int index, input int count);
-    return (index / 64 == 0 || index / 64 == 2) && (index % 64) + count <= 64;
+    int group;
+    group = pool_group(index);
+    return (group == 0 || group == 2) && index + count <= pool_first(group) + pool_size(group);
   endfunction
+
+  // Two entries on one address would make the host's copy wrong
+  task automatic check_pool();
+    checks++;
+    for (int a = 0; a < POOL; a++)
+      for (int b = a + 1; b < POOL; b++)
+        if (pool_address(a) == pool_address(b))
+          fail($sformatf("host pool entries %0d and %0d share address %06h", a, b, pool_address(a)));
+  endtask
 
   // A burst write, cut `cut_clocks` into one more word when that is not 0
   task automatic pool_write(input int index, input int count, input int cut_clocks);
@@ -1461,21 +1552,24 @@ module tb_wabash_corr;
   task automatic test_host();
     int index;
     int count;
+    int first;
     chip_reset(100.0);
     check_id("first read");
     check_restart(0, "first block", fe_mark, fe_mark + 8);
+    check_pool();
     random_traffic();
     spi_write(REG_CHAN_AIDING, RUNNING_MASK);
-    for (int base = 0; base < POOL; base += 64) begin
-      for (int w = 0; w < 64; w++)
-        shadow[base + w] = random64();
-      if (pool_contiguous(base, 64)) begin
-        for (int w = 0; w < 64; w++)
-          xfer[w] = shadow[base + w];
-        spi_write_burst(pool_address(base), 64);
+    for (int group = 0; group < 5; group++) begin
+      first = pool_first(group);
+      for (int w = 0; w < pool_size(group); w++)
+        shadow[first + w] = random64();
+      if (pool_contiguous(first, pool_size(group))) begin
+        for (int w = 0; w < pool_size(group); w++)
+          xfer[w] = shadow[first + w];
+        spi_write_burst(pool_address(first), pool_size(group));
       end else begin
-        for (int w = 0; w < 64; w++)
-          spi_write(pool_address(base + w), shadow[base + w]);
+        for (int w = 0; w < pool_size(group); w++)
+          spi_write(pool_address(first + w), shadow[first + w]);
       end
     end
     for (int step = 0; step < 400; step++) begin
