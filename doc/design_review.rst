@@ -267,7 +267,8 @@ held are listed after the table.
        about 10 cycles each.
      - minor
      - The plan gives both as formulas in ``LANES``.
-     - ``workload`` prints the longest pass boundary
+     - ``workload`` prints the mean pass boundary from the pins (62.7 cycles at eight lanes); one
+       long boundary among them would only raise the mean
    * - D4
      - A workload of 48 aided slots would measure about 102 cycles and let an 18-cycle regression
        of the 54-slot bound through.
@@ -333,7 +334,7 @@ held are listed after the table.
      - minor
      - The flags follow ``6 * LANES`` in the RTL. The plan and the specification give the grade's
        figures.
-     - ``saturation`` with clamps on slots of the two highest lanes
+     - ``saturation`` with clamps on slots 40, 46 and 47 at eight lanes
 
 The widths and address maps hold 64 slots whatever the lane count, the accumulation unit keeps up
 with 24 dumps a pass, the clamp path does not change, and the chain hops get shorter. The clock

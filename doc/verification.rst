@@ -33,10 +33,13 @@ passed. ``make tb-run`` took 21.5 s for the twelve on the same day.
      - Checks
      - Time
    * - ``workload``
-     - Two passes of 12 slots, every other one aided, a commit with the L1 scales in every block,
-       a bank swap after three blocks, and a reload of 54 aided slots. Contexts, history,
-       accumulators, valid flags and ``irq`` against the model. Prints the figures
-       ``pass_cycles`` (16,368) and ``reload_cycles`` (at most 120).
+     - Two passes of 2 x ``LANES`` slots, every other one aided, a commit with the L1 scales in
+       every block, and a reload of 54 aided slots; then a block of six passes with every running
+       slot enabled and aided, a commit landing in its first pass, and a bank swap after two blocks
+       and after each one then. Contexts, history, accumulators, valid flags and ``irq`` against the
+       model. Prints the figures ``pass_cycles`` (16,368) and ``reload_cycles`` (at most 120), and
+       the mean pass boundary, from the bank swaps after a block of six passes and one of two
+       (52.7 cycles at six lanes, 62.7 at eight). A single long boundary only raises that mean.
      - 421
      - 1.9 s
    * - ``review``
@@ -77,7 +80,14 @@ passed. ``make tb-run`` took 21.5 s for the twelve on the same day.
      - 0.5 s
    * - ``host``
      - 400 random host accesses (bursts, cut words, commits, pauses) to words that no chip activity
-       writes, with passes and reloads running, each read checked against the host's own copy.
+       writes, with passes and reloads running, each read checked against the host's own copy. The
+       words lie in slots that never run, at most 3 x (64 - 6 x ``LANES``) of them, and the bench
+       stops if two share an address. Then (``+commit_during_reload``) a commit while a reload of
+       54 aided slots runs, written as soon as the SPI port allows (about 106 cycles after the
+       first): ``COMMIT_OVERRUN`` in ``IRQ_STATUS`` and on ``irq``, the kept reload's last rate
+       word within 4N + 21 cycles, found by reading it at 16 staggered times, and ``TIMING_MAX``
+       within 2N + 11. The spacing of two cycles in the specification's example cannot be made
+       from the pins.
      - 517
      - 0.7 s
    * - ``time``
@@ -268,7 +278,8 @@ does not hold.
      - Checks
      - Time
    * - ``saturation`` (``accum``)
-     - Twelve slots in two passes. Words at and next to the bounds written before each slot's
+     - The slots of the last two passes (24 to 35 at six lanes, 32 to 47 at eight), always with
+       clamps on the first slot of the last pass and on its two highest lanes. Words at and next to the bounds written before each slot's
        first dump are overwritten and set nothing. Presets then take I and Q of the early, prompt
        and late taps past the upper and the lower bound (one by exactly 1), and one slot's words
        exactly onto both bounds, which sets nothing. The next dumps keep clamped words on their
@@ -281,7 +292,8 @@ does not hold.
      - 340
      - 3.9 s
    * - ``saturation_resets`` (``resets``)
-     - Flags set by clamping dumps of four of six slots, kept by ``FE_RESET`` and cleared by
+     - Flags set by clamping dumps of four slots of the first pass, always the two highest lanes,
+       kept by ``FE_RESET`` and cleared by
        ``rst_n``, then set again and cleared by ``CORE_RESET``. ``ACC_STATUS`` after each reset.
      - 88
      - 3.8 s
@@ -330,3 +342,39 @@ The specification's rule that a set and a clear meeting in one cycle leave the f
 tested, because the unit serves the host only between dumps and no host access can reach that
 cycle. The scripts clear a flag only well before or well after a clamping dump. Sign-off's
 gate-level runs and the four-state runs were not made on the patched copy.
+
+Eight-lane grade
+----------------
+
+The eight-lane grade runs the same twelve runs on its own copy of the sources
+(``build/wabash_corr48/src``), whose model and testbench take ``LANES`` = 8 from the grade's top
+and whose cases the model writes again at eight lanes. ``signoff run signoff/wabash_corr48.toml
+--only lock,design,bench`` passed all twelve on 2026-12-24 (in the working tree before commit
+``4ed40c3``, with the same sources), with ``pass_cycles`` 16,368 and ``reload_cycles`` 115. The simulation
+took 47 s in all on a loaded machine, over the 40 s that sign-off advises for gate-level and mutant
+runs, and about 40 s on a quiet one, so the grade's bench has no margin there. Coverage and mutants
+of the same sources (``--only coverage,mutants``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Result
+     - Bar
+   * - Lines
+     - 99.4% (1,340 of 1,348)
+     - 90%
+   * - Branches
+     - 98.8% (586 of 593)
+     - 90%
+   * - Mutants, all modules
+     - 27 of 30 caught (90%), one more proved equivalent and replaced
+     - 85%
+   * - Mutants, control logic
+     - 17 of 20 caught (85%)
+     - 70%
+
+The lines and branches not reached are those of the released chip above. The six surviving
+mutants are the released chip's survivors in the same places, renumbered, and the reasons given
+above for them hold at eight lanes. The ``resets`` run treats slots 48 to 63 as never running,
+which holds at eight lanes but not at nine or ten.
