@@ -23,7 +23,15 @@ ci-function: ci-model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
 
 # The same function checks on the patched copy of the late change
-ci-eco-function: ci-model eco-src
+# The copies of the sources are written once the cases are, and each only once
+.PHONY: ci-eco-src ci-derivative-src
+ci-eco-src: ci-model
+	$(MAKE) eco-src
+
+ci-derivative-src: ci-model
+	$(MAKE) derivative-src
+
+ci-eco-function: ci-eco-src
 	signoff run $(ECO_CONFIG) --only lock,design,bench --out $(CI_DIR)/eco-function
 
 # Synthesis through global placement and legalization. The place stage stops on an unconstrained
@@ -55,10 +63,11 @@ ci-ports: port-drive port-drive-bad
 
 # The eight-lane grade: function checks on its sources, and its flow through placement with the same
 # checks as the released chip's
-ci-derivative-function: ci-model derivative-src
+ci-derivative-function: ci-derivative-src
 	signoff run $(DERIVATIVE_SIGNOFF_CONFIG) --only lock,design,bench --out $(CI_DIR)/$(DERIVATIVE)-function
 
-ci-derivative-flow: ci-model derivative-place
+ci-derivative-flow: ci-derivative-src
+	$(MAKE) derivative-place
 	scripts/check_stage_log.sh $(DERIVATIVE_PNR_DIR)/logs/3_place.log
 
 # Not in make ci: the proof of the grade's netlists ran out of its one-hour budget undecided
