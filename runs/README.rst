@@ -111,3 +111,21 @@ picture that ``make picture`` draws, committed with the first run records.
      - 0 after detailed routing
      - 0
      - 1,097,645
+   * - `grade48 synthesis <2026-12-24-grade48-synthesis.rst>`_
+     - ``6fbff4f``, 8 lanes
+     - synthesis of the eight-lane grade
+     - -1.236 (ideal clocks, estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 968,906 logic
+   * - `grade48 place <2026-12-24-grade48-place.rst>`_
+     - ``c1e4375``, 8 lanes
+     - placement and clock tree, lanes in strips and placed freely
+     - +0.841 free, -1.535 strips (``clk``, placement); +0.748 free after the tree
+     - 0 (``clk``)
+     - +0.100 free (fast, after the tree)
+     - not routed
+     - not routed
+     - 1,224,349 free
