@@ -350,7 +350,9 @@ Size and outline
 The first synthesis gives 61,820 cells (57,370 logic cells, 11,108 flops), 9,536 more than the
 frozen chip. With scan flops the cells take 1,130,576 um2 and the macros 1,185,224 um2, so at the
 starting utilization of 53% the floorplan script derives a core of 2,090.40 by 2,090.34 um
-(4.37 mm2) and, with the pad ring and bond pads, a die of 2,817 um square.
+(4.37 mm2) and, with the pad ring and bond pads, a die of 2,817 um square (7,935,489 um2). That
+outline is the grade's die-area goal from its RTL freeze on, as 7,513,081 um2 is the frozen
+chip's.
 
 Schedule
 ~~~~~~~~
