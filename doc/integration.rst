@@ -9,9 +9,10 @@ interface specification, Saturation and overflow flags). The change adds no pin 
 ``irq`` as it was, so the board sees the same chip. The host can tell the two apart by
 ``ACC_STATUS`` bit 1, which reads 1 in the delivered chip.
 
-The pins and registers are specified in the Wabash-CORR interface specification. Figures measured
-on a layout name their run. The frozen layout went through the whole sign-off in run signoff-4,
-and the ECO database has not been through it yet, so its figures will be in runs/README.rst.
+The pins and registers are specified in the Wabash-CORR interface specification. The figures
+below come from run release-1.0.1 (runs/2026-12-24-release-1.0.1.rst), a ``make signoff`` from a
+clean checkout that built and judged both databases. Where the board would see a difference, the
+frozen chip's figure stands beside the delivered chip's.
 
 Package and pads
 ----------------
@@ -31,8 +32,8 @@ the frozen routed layout, on which the ECO is built.
 
 The chip is timed at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and the
 pad libraries of those corners are characterized with the pad ring at 3.0, 3.3 and 3.6 V. The
-specification's static drop limit is 3% on each rail. On the frozen layout signoff-4 found 0.17%
-and 32.9 mW on the workload at the typical corner.
+specification's static drop limit is 3% on each rail. Run release-1.0.1 found 0.167% on the
+delivered chip (0.166% frozen) and 33.3 mW on the workload at the typical corner (33.0 mW frozen).
 
 Every input uses ``sg13g2_IOPadIn``. ``pps``, ``irq`` and the scan outputs use
 ``sg13g2_IOPadOut16mA``, and the SPI data lines use ``sg13g2_IOPadInOut30mA``, the kit's strongest
@@ -103,12 +104,10 @@ missed. No duty cycle or jitter figure is specified beyond the uncertainty above
 
 The ``clk`` tree must reach every flop and SRAM clock pin within 3.5 ns of the ``clk`` pad at the
 slow corner, with at most 0.6 ns of skew, because the insertion delay adds directly to the error
-of the time mark and of ``pps``. On the frozen layout signoff-4 measured 1.976 ns of insertion and
-0.508 ns of skew (``make clock-report``, extracted wires and derates), and sign-off's mean arrival
-from the port was 2.04 ns. That run's constraints still modeled the oscillator as
-``sg13g2_buf_4``, which gave the pad a 3.87 ns edge beyond its tables, so the insertion figure errs
-on the long side. The figures of the delivered chip are in runs/README.rst once the ECO database
-has been signed off.
+of the time mark and of ``pps``. On the delivered chip run release-1.0.1 measured 2.041 ns of
+insertion and 0.522 ns of skew from the ``clk`` pad pin (``make clock-report``, extracted wires
+and derates), against 2.028 ns and 0.513 ns on the frozen chip. The late change's flops
+have leaf buffers of their own, which is why the two differ.
 
 Reset sequence
 --------------
@@ -162,8 +161,8 @@ host must have released the lines by then.
    "``spi_cs_n`` high between transactions", "one ``spi_sclk`` period", ""
 
 At 25 MHz the 16 ns input budget leaves 4 ns before the sampling edge, and this is the chip's
-tightest path. In signoff-2 the worst setup slack, +0.548 ns, ran from ``spi_io[3]`` into the SPI
-address register, and signoff-4 has the same figure. Host data that settle later than 16 ns after
+tightest path. In run release-1.0.1 the worst setup slack of the functional mode, +0.720 ns, ran
+from ``spi_io[1]`` into the SPI slave's request address register, on both databases. Host data that settle later than 16 ns after
 the falling edge are outside the budget at 25 MHz.
 
 Scan and test pins
@@ -174,18 +173,19 @@ pad is gated by ``test_mode``, so it stays low. For the scan shift the tester ho
 and ``scan_en`` at 1 and clocks ``clk`` at 40 ns. Every scan flop then shifts on ``clk``, the
 synchronizers are bypassed and ``rst_n`` resets every flop directly. The tester changes
 ``scan_in`` and holds the functional inputs 2 ns to 10 ns after ``clk`` rises, and the chip has
-``scan_out`` valid 10 ns before the next rising edge. The four chains hold 2,354, 2,355, 2,354 and
-2,355 flops on the frozen layout (signoff-4), and the SRAMs are outside them. For the delivered chip
-see runs/README.rst. Capture cycles, with ``test_mode`` at 1 and ``scan_en`` at 0, run the chip on
+``scan_out`` valid 10 ns before the next rising edge. The four chains of the delivered chip hold
+2,354, 2,355, 2,394 and 2,355 flops (2,354, 2,355, 2,354 and 2,355 in the frozen chip, the late change's flops joining the third),
+and the SRAMs are outside them. Capture cycles, with ``test_mode`` at 1 and ``scan_en`` at 0, run the chip on
 ``clk`` alone and are described in the Wabash-CORR interface specification, Clocks and modes.
 
 Hand-off views
 --------------
 
 ``make views`` writes the hand-off views from a routed database and sign-off's extraction of the
-same layout, so sign-off runs first, and a missing corner's SPEF stops the run. For the delivered
-chip they are written from the ECO database into ``build/eco/views``. That has not happened yet, so
-what follows describes the same views written from the frozen layout.
+same layout, so sign-off runs first, and a missing corner's SPEF stops the run. The delivered
+chip's views are written from the ECO database into ``build/eco/views`` by ``make eco-views``, and
+``make signoff`` writes and checks them after the ECO's sign-off. The frozen chip's views in
+``build/views`` have the same files.
 
 .. csv-table::
    :header: "File", "Contents"
@@ -221,21 +221,24 @@ The model leaves out the paths inside the chip, which sign-off timed, and it has
 ``test_mode``, ``scan_en``, ``scan_in`` or ``scan_out`` and no view of the shift mode at all. It
 has no three-state arcs on ``spi_io``, no power, and no board driver, because the model would add
 the clock port's driving cell to every arc. It also drops path exceptions with ``-to`` or
-``-through``, and the logs warn that the model may be too tight. Its ``voltage_map`` gives
-``IOVDD`` the core voltage. The output pins carry capacitance and transition limits far below the
+``-through``, and the logs warn that the model may be too tight. Each corner's model gives
+``VDD`` the core's voltage and ``IOVDD`` the pad ring's, as the pad library of that corner is
+characterized (1.08 and 3.0 V slow, 1.2 and 3.3 V typical, 1.32 and 3.6 V fast), and both grounds
+0 V. The output pins carry capacitance and transition limits far below the
 board's 10 pF and the edges it gives, so a timer that loads the model with 10 pF reports them, as
 the first open item does.
 
 ``make check-views`` holds the views against the routed DEF: pins and their directions, netlist
 ports and instances, the SPEF's nets and connections, the corner order of capacitance and of every
-delay table, and the two SDC copies. Its last line is "Views check: the views match the layout",
-which signoff-4 printed for the frozen layout.
+delay table, each model's supply voltages against its corner's pad library, and the two SDC
+copies. Its last line is "Views check: the views match the layout", which run release-1.0.1
+printed for both databases.
 
 Open items
 ----------
 
-Sign-off ended open on the frozen layout (signoff-4), and the design is not signed off. Both open
-items concern the 10 pF on the SPI data lines.
+In run release-1.0.1 sign-off ended open on both databases, and the design is not signed off.
+Both open items stand in ``signoff/pending`` and concern the 10 pF on the SPI data lines.
 
 - Sign-off checks the capacitance on ``spi_io[3:0]`` against the Liberty limit of the cell that
   models the host's driver, ``sg13g2_IOPadOut30mA`` (2.63 pF slow, 4.53 pF typical, 9.69 pF
@@ -249,6 +252,3 @@ items concern the 10 pF on the SPI data lines.
   while their output tables end at 10 pF, so the output delay at that load is extrapolated.
   Sign-off's timing sees 10.39 pF without the bond pad. The board should keep the trace and the
   host's input within the 10 pF.
-
-The ECO database, its sign-off, its hand-off views and all of its timing, clock, scan and power
-figures have not been produced yet. They will be listed in runs/README.rst.
