@@ -1,10 +1,29 @@
-Release 1.0
-===========
+Release 1.0.1
+=============
 
-Release 1.0 hands over Wabash-CORR as delivered: the frozen chip with the late change (saturating
-coherent sums and a sticky overflow flag per slot) applied as an ECO on its routed database. The
-release commit is named in the README, and the run that built and judged it from a clean checkout
-is ``runs/2026-12-23-release.rst``.
+Release 1.0.1 hands over Wabash-CORR as delivered: the frozen chip with the late change (saturating
+coherent sums and a sticky overflow flag per slot) applied as an ECO on its routed database. Its
+code is commit ``e441a3c``, and run release-1.0.1 (``runs/2026-12-24-release-1.0.1.rst``) built and
+judged it from a clean checkout of that commit. Release 1.0 was commit ``400f7c9``
+(``runs/2026-12-23-release.rst``).
+
+Changes since 1.0
+-----------------
+
+The RTL, the constraints and the layout scripts are those of release 1.0, and both databases come
+out as before (the same routed DEF of the frozen chip, the same ECO).
+
+- The timing models give ``IOVDD`` the pad ring's voltage of each corner (3.0, 3.3 and 3.6 V)
+  and ``VDD`` the core's, taken from the kit's pad library of that corner. Release 1.0 gave every
+  supply the core's voltage. ``make check-views`` now holds each model's supplies to its corner.
+- The specification settles a commit that arrives during a reload: the 120-cycle bound holds for
+  a commit that finds no reload running, a kept commit's last rate word comes within 4N + 21
+  cycles, and ``TIMING_MAX`` counts each reload from its own start. The ``host`` bench run gains
+  the case, as close as the SPI port allows.
+- The locked limits of the eight-lane grade that follows are in ``signoff/``, so that the lock
+  check compares the whole locked set. Nothing includes them in this release.
+- The integration notes take every figure from run release-1.0.1 and describe the delivered
+  chip's views as they are built. The release record states results in the project's words.
 
 Deliverables
 ------------

@@ -129,3 +129,32 @@ picture that ``make picture`` draws, committed with the first run records.
      - not routed
      - not routed
      - 1,224,349 free
+   * - `release-1.0.1 frozen <2026-12-24-release-1.0.1.rst>`_
+     - ``e441a3c``
+     - ``make signoff`` from a clean checkout, frozen chip: GDS, whole sign-off, scripts; then
+       ``--release``
+     - +0.578 (``shift``), +0.720 (``func``)
+     - 0
+     - +0.052
+     - 0 after detailed routing
+     - 0
+     - 1,090,950
+   * - `release-1.0.1 ECO <2026-12-24-release-1.0.1.rst>`_
+     - ``e441a3c``
+     - the same run, ECO: GDS, whole sign-off, the ECO's checks; then ``--release``
+     - +0.557 (``shift``), +0.720 (``func``)
+     - 0
+     - +0.051
+     - 0 after detailed routing
+     - 0
+     - 1,097,645
+   * - `grade48 pass 1 <2026-12-24-grade48-pass1.rst>`_
+     - ``dac2880``, 8 lanes
+     - the grade's layout to GDS, the project's scripts, sign-off's slack, electrical, clocks, IR
+       and power
+     - +0.438 (``shift``), +0.742 (``func``)
+     - 0
+     - +0.070
+     - 0 after detailed routing
+     - 0 router markers
+     - 1,284,588
