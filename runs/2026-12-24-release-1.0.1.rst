@@ -85,7 +85,21 @@ Release bars
 ------------
 
 ``signoff run signoff/NAME.toml --release -j 12`` on the same checkout, once for each
-configuration, after the run above. Its result is added here when both have ended.
+configuration, after the run above. A release allows nothing open, so the ``tool:`` rows of the
+``spi_io`` capacitance items fail it. The frozen configuration (4,175 s, exit 1):
+
+.. code-block:: text
+
+   FAIL  electrical   13 of 19 items passed, 1005 s
+           fail capacitance/func/slow_1p08V_125C: 8 pins over; worst spi_io[0] 1.039e+04 fF
+           (at most 2628) [open: tool: ...]
+   PASS  drc          3 of 3 items passed, 4157 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL wabash_corr (not signed off): 29 passed; failed: electrical; not applicable:
+     frozen, rebuilt, levels, faults
+
+The record item now compares the run's figures with ``runs/signoff.csv`` and passes all 18.
+The ECO configuration's run follows it; its result is added here when it ends.
 
 Frozen against ECO
 ------------------
