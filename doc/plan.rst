@@ -391,3 +391,13 @@ chains and the reset release and spread the ``clk`` tree to 1.39 ns of skew, whi
 kept 0.56 ns and every lane path above +1 ns, so the grade is placed freely. Each lane keeps its
 own register of the broadcast sample, and that hop has about 6 ns to spare, so the broadcast needs
 no change. The clock tree, scan chains and grid are built by the same stage scripts.
+
+RTL freeze
+~~~~~~~~~~
+
+The grade's RTL is frozen at commit ``6fbff4f``: the frozen RTL with ``eco/rtl.patch`` and
+``derivative/rtl.patch``. Its first full pass reached GDS with every stage clean and its timing,
+clock, IR and scan targets met (runs/2026-12-24-grade48-pass1.rst), and no placed path called for
+a change of its own. A later RTL change of the grade needs a reason from a report, a review or a
+failing test, and goes into ``derivative/`` as a patch.
+
