@@ -99,7 +99,22 @@ configuration, after the run above. A release allows nothing open, so the ``tool
      frozen, rebuilt, levels, faults
 
 The record item now compares the run's figures with ``runs/signoff.csv`` and passes all 18.
-The ECO configuration's run follows it; its result is added here when it ends.
+The ECO configuration (4,426 s, exit 1) ended the same way, on the same six items:
+
+.. code-block:: text
+
+   PASS  frozen       6 of 6 items passed, 432 s
+   PASS  equiv        6 of 6 items passed, 1115 s
+   FAIL  electrical   13 of 19 items passed, 2106 s
+   PASS  lvs          26 of 26 items passed, 4025 s
+   PASS  drc          3 of 3 items passed, 4403 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL wabash_corr_eco (not signed off): 30 passed; failed: electrical; not applicable:
+     rebuilt, levels, faults
+
+In release 1.0 both ``--release`` runs also failed the record item, which had no ECO figures then;
+now only the open ``tool:`` rows stand between the release and its bars.
 
 Frozen against ECO
 ------------------
