@@ -121,4 +121,7 @@ signoff/wabash_corr48.toml --only slack,electrical,clocks,ir,power`` judged the 
 The electrical item is open on the ``spi_io`` capacitance items alone, under the grade's own
 ``tool:`` row.
 
-The grade's whole sign-off waits for the release runs, because one whole sign-off runs at a time.
+The whole sign-off, ``signoff run signoff/wabash_corr48.toml -j 14`` after the release runs,
+took 4,540 s and ended ``SIGNOFF FAIL``: 28 checks passed (equiv, DRC and LVS among them),
+electrical open on the ``spi_io`` row, and the record item failed because ``runs/signoff.csv`` has
+no row of the grade yet; a run with ``--record`` writes it.
