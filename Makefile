@@ -59,6 +59,10 @@ $(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/setup
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/final.tcl
 	$(call run_stage,final,6_final)
 
+# The final stage writes its netlist and DEF beside the database; the late change reads both, so
+# under make -j they must name the stage that makes them
+$(PNR_DIR)/6_final.v $(PNR_DIR)/6_final.def: $(PNR_DIR)/6_final.odb ;
+
 # GDS: the routed DEF with the cells' layout, the kit's seal ring, fill, and a picture
 GDS_DIR := build/gds
 GDS_NAME := wabash_corr
