@@ -81,18 +81,37 @@ def split_port(module, name):
 
 def remove_output(module, name):
     start, end = header_span(module)
-    header, count = re.subn(r",\s*" + re.escape(name) + r"\b(?![\[\w])|" + re.escape(name) + r"\b(?![\[\w])\s*,",
-                            "", module[start:end])
-    if count != 1:
-        sys.exit(f"eqcheck_ports: output {name} is not in the port list once, or the module has ANSI ports")
+    header = module[start:end]
     body = module[end:]
-    declaration = re.compile(r"\boutput\s+(\[\s*\d+\s*:\s*\d+\s*\]\s*)?" + re.escape(name) + r"\s*;")
-    found = declaration.search(body)
-    if not found:
-        sys.exit(f"eqcheck_ports: no output declaration of {name}")
-    width = found.group(1) or ""
-    has_wire = re.search(r"\bwire\s+(\[\s*\d+\s*:\s*\d+\s*\]\s*)?" + re.escape(name) + r"\s*;", body)
-    body = body[:found.start()] + ("" if has_wire else f"wire {width}{name};") + body[found.end():]
+    ansi = re.compile(r"\boutput\s+(?:logic\s+|wire\s+)?(\[\s*\d+\s*:\s*\d+\s*\]\s*)?" + re.escape(name)
+                      + r"\b(?![\[\w])")
+    found = ansi.search(header)
+    if found:
+        # An ANSI port list: the declaration goes with one of its commas, and the body declares
+        # the net in its place
+        width = found.group(1) or ""
+        before = re.search(r",\s*$", header[:found.start()])
+        after = re.match(r"\s*,", header[found.end():])
+        if before:
+            header = header[:before.start()] + header[found.end():]
+        elif after:
+            header = header[:found.start()] + header[found.end() + after.end():]
+        else:
+            header = header[:found.start()] + header[found.end():]
+        semicolon = body.index(";") + 1
+        body = body[:semicolon] + f"\n  wire {width}{name};" + body[semicolon:]
+    else:
+        header, count = re.subn(r",\s*" + re.escape(name) + r"\b(?![\[\w])|" + re.escape(name)
+                                + r"\b(?![\[\w])\s*,", "", header)
+        if count != 1:
+            sys.exit(f"eqcheck_ports: output {name} is not in the port list once")
+        declaration = re.compile(r"\boutput\s+(\[\s*\d+\s*:\s*\d+\s*\]\s*)?" + re.escape(name) + r"\s*;")
+        found = declaration.search(body)
+        if not found:
+            sys.exit(f"eqcheck_ports: no output declaration of {name}")
+        width = found.group(1) or ""
+        has_wire = re.search(r"\bwire\s+(\[\s*\d+\s*:\s*\d+\s*\]\s*)?" + re.escape(name) + r"\s*;", body)
+        body = body[:found.start()] + ("" if has_wire else f"wire {width}{name};") + body[found.end():]
 
     # The pads of the port go too, as the reference drops them with the port
     instance = re.compile(r"^[ \t]*[\w$]+\s+\\?[^\s(]+\s*\((?:(?!\);).)*?\(\s*" + re.escape(name)
