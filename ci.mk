@@ -4,8 +4,9 @@ CI_DIR := build/ci
 SIGNOFF_CONFIG := signoff/wabash_corr.toml
 
 CI_CHECKS := ci-model ci-function ci-eco-function ci-flow ci-constraints-bad ci-equivalence ci-early ci-floorplan \
-  ci-ports ci-derivative-function ci-derivative-flow ci-derivative-early ci-derivative-floorplan
-.PHONY: ci $(CI_CHECKS) ci-derivative-equivalence
+  ci-ports ci-derivative-function ci-derivative-flow ci-derivative-equivalence ci-derivative-early \
+  ci-derivative-floorplan
+.PHONY: ci $(CI_CHECKS)
 
 # The checks are independent but for the order below, so make -j runs them side by side
 ci: tools-check $(CI_CHECKS)
@@ -51,6 +52,7 @@ ci-constraints-bad: ci-flow
 
 ci-equivalence: ci-flow
 	$(MAKE) equivalence-place
+	$(MAKE) equivalence-bad EQ_NETLIST=$(PNR_DIR)/3_place.v
 
 ci-early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/3_place.def --out $(CI_DIR)/early
@@ -70,8 +72,6 @@ ci-derivative-flow: ci-derivative-src
 	$(MAKE) derivative-place
 	scripts/check_stage_log.sh $(DERIVATIVE_PNR_DIR)/logs/3_place.log
 
-# Not in make ci: the proof of the grade's netlists ran out of its one-hour budget undecided
-# (signoff/pending), so make signoff runs it for the routed netlist.
 ci-derivative-equivalence: ci-derivative-flow
 	$(MAKE) derivative-equivalence-place
 
