@@ -70,7 +70,8 @@ compare points were still open, no difference had been found, and 16 register bi
 (bits 265 and 266 of one register in each lane) were reported dead, with no partner in the
 netlist. The released chip's placed netlist is proved in seconds with the same job, so the proof of
 the grade needs more than a longer budget: hints from synthesis, or a proof unit by unit. It stands
-in ``signoff/pending``. Sign-off's own equivalence item is in the sign-off report below.
+in ``signoff/pending``. Sign-off's own equivalence item is in the sign-off report below. (Later:
+the project's rule now proves it over a bridge netlist, ``runs/2026-12-24-grade48-equivalence.rst``.)
 
 Sign-off
 --------

@@ -158,3 +158,13 @@ picture that ``make picture`` draws, committed with the first run records.
      - 0 after detailed routing
      - 0 router markers
      - 1,284,588
+   * - `grade48 equivalence <2026-12-24-grade48-equivalence.rst>`_
+     - ``1012023``, 8 lanes
+     - proof of the routed netlists of the grade, the released chip and the ECO over a bridge
+       netlist; the grade's proved in 272 s (undecided after 3,600 s before)
+     - n/a (databases of grade48 pass 1 and release-1.0.1)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
