@@ -353,8 +353,9 @@ and whose cases the model writes again at eight lanes. ``signoff run signoff/wab
 ``4ed40c3``, with the same sources), with ``pass_cycles`` 16,368 and ``reload_cycles`` 115. The simulation
 took 47 s in all on a loaded machine, over the 40 s that sign-off advises for gate-level and mutant
 runs, and about 40 s on a quiet one, so the grade's bench has no margin there. In the CI run of
-commit ``98ff757``, beside a ``make signoff`` run, sign-off noted 54 s and 58 s for the grade's bench
-runs; the advice is a note and fails nothing, and the bench has not been shortened. Coverage and mutants
+commit ``98ff757``, beside a ``make signoff`` run, sign-off noted 58 s for the grade's bench runs (and
+54 s for the late change's copy); the advice is a note and fails nothing, and the bench has not
+been shortened. Coverage and mutants
 of the same sources (``--only coverage,mutants``):
 
 .. list-table::
