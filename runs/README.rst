@@ -168,3 +168,13 @@ picture that ``make picture`` draws, committed with the first run records.
      - n/a
      - n/a
      - n/a
+   * - `three-level-1 <2026-12-24-three-level.rst>`_
+     - ``8a6c5bb``, 6 lanes and 8 lanes
+     - ``make signoff`` of the frozen chip, the ECO and the grade from a clean checkout: all three
+       ``SIGNOFF OPEN`` on the ``spi_io`` rows alone, every script passing, status 0 after 15,969 s
+     - +0.578 / +0.557 / +0.438 (``shift``)
+     - 0
+     - +0.052 / +0.051 / +0.070
+     - 0 after detailed routing
+     - 0 router markers
+     - as release-1.0.1 and grade48 pass 1 (same DEFs)

@@ -10,11 +10,27 @@ wabash_corr,exceptions,26
 wabash_corr,hold_slack_ns,0.051991
 wabash_corr,max_delays_ns,135.956
 wabash_corr,period_ns,9.433
-wabash_corr,power_mw,33.0109
+wabash_corr,power_mw,36.9715
 wabash_corr,setup_slack_ns,0.578471
 wabash_corr,synth_cells,52256
 wabash_corr,timed_endpoints,57684
 wabash_corr,wire_length_um,3.76157e+06
+wabash_corr48,bench_pass_cycles,16368
+wabash_corr48,bench_reload_cycles,115
+wabash_corr48,bench_reload_cycles_block,23
+wabash_corr48,cell_area_um2,1.28459e+06
+wabash_corr48,core_area_um2,4.36965e+06
+wabash_corr48,die_area_um2,7.93549e+06
+wabash_corr48,excepted_endpoints,25170
+wabash_corr48,exceptions,26
+wabash_corr48,hold_slack_ns,0.069597
+wabash_corr48,max_delays_ns,135.956
+wabash_corr48,period_ns,9.433
+wabash_corr48,power_mw,41.0072
+wabash_corr48,setup_slack_ns,0.437581
+wabash_corr48,synth_cells,61792
+wabash_corr48,timed_endpoints,67820
+wabash_corr48,wire_length_um,4.37106e+06
 wabash_corr_eco,bench_pass_cycles,16368
 wabash_corr_eco,bench_reload_cycles,115
 wabash_corr_eco,bench_reload_cycles_block,19
@@ -26,7 +42,7 @@ wabash_corr_eco,exceptions,26
 wabash_corr_eco,hold_slack_ns,0.050987
 wabash_corr_eco,max_delays_ns,135.956
 wabash_corr_eco,period_ns,9.433
-wabash_corr_eco,power_mw,33.332
+wabash_corr_eco,power_mw,37.2948
 wabash_corr_eco,setup_slack_ns,0.557428
 wabash_corr_eco,synth_cells,52897
 wabash_corr_eco,timed_endpoints,57924
