@@ -80,3 +80,9 @@ max = 16368
 [[goal]]
 figure = "bench_reload_cycles"
 max = 120
+
+# Outline at RTL freeze: 53% starting utilization gives a core of 2,090.40 x 2,090.34 um and,
+# with the pad ring, a die of 2,817 x 2,817 um
+[[goal]]
+figure = "die_area_um2"
+max = 7935500
