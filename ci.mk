@@ -174,10 +174,21 @@ port-nets: scripts/port_nets.tcl scripts/port_nets.py
 	python3 scripts/port_nets.py --spef $(PORT_DRIVE_DIR)/port_nets.spef --out $(PORT_NETS) \
 	  --corner $(addprefix $(PORT_NETS_PARASITICS)/,slow_1p08V_125C.spef typ_1p20V_25C.spef fast_1p32V_m40C.spef)
 
-# Pad list and bond diagram of the package, from the routed DEF
-.PHONY: pad-list
-pad-list: $(PNR_DIR)/6_final.def scripts/pad_list.py
-	python3 scripts/pad_list.py --def $(PNR_DIR)/6_final.def --out doc/pad_list.rst
+# Pad list and bond diagram of the package, from the bond pads in the GDS and the port nets of its
+# routed DEF
+.PHONY: pad-list pad-list-bad
+pad-list: $(PNR_DIR)/6_final.def $(GDS_DIR)/$(GDS_NAME).gds scripts/pad_list.py
+	python3 scripts/pad_list.py --def $(PNR_DIR)/6_final.def --gds $(GDS_DIR)/$(GDS_NAME).gds --out doc/pad_list.rst
+
+# The comparison of two pad lists must fail on one with two signals swapped
+pad-list-bad: scripts/pad_list.py
+	@mkdir -p build/pad_list
+	sed -e 's/``fe_i\[1\]``/``swapped``/; s/``fe_i\[0\]``/``fe_i[1]``/; s/``swapped``/``fe_i[0]``/' doc/pad_list.rst \
+	  > build/pad_list/swapped.rst
+	! python3 scripts/pad_list.py --def $(PNR_DIR)/6_final.def --gds $(GDS_DIR)/$(GDS_NAME).gds \
+	  --out build/pad_list/released.rst --compare build/pad_list/swapped.rst > build/pad_list/bad.log 2>&1
+	grep -q "lead, signal, side and pad cell equal at 46 of 48 leads" build/pad_list/bad.log
+	@echo "pad-list-bad: the comparison failed on two swapped signals, as it must"
 
 # Hand-off views of the routed chip: abstract LEF, netlist, SDC, and a SPEF and a timing model for
 # each corner. The SPEFs are sign-off's own extraction of the same layout, so sign-off runs first.
@@ -191,7 +202,7 @@ views: $(PNR_DIR)/6_final.odb flow/views.tcl $(FUNC_SDC)
 	  VIEWS_DIR=$(VIEWS_DIR) VIEWS_SPEF_DIR=$(VIEWS_SPEF_DIR) VIEW_CORNER=$$corner $(PNR) flow/views.tcl \
 	    > $(VIEWS_DIR)/$$corner.log 2>&1 || { tail -5 $(VIEWS_DIR)/$$corner.log; exit 1; }; \
 	done
-	cp $(SHIFT_SDC) $(VIEWS_DIR)/wabash_corr_shift.sdc
+	cp $(SHIFT_SDC) $(VIEWS_DIR)/$(or $(DESIGN_NAME),wabash_corr)_shift.sdc
 	ls -l $(VIEWS_DIR)
 
 # Hand-off views held against the routed layout
@@ -200,7 +211,8 @@ VIEWS_PAD_LIBS := fast=$(call PAD_LIB,fast_1p32V_3p6V_m40C) typ=$(call PAD_LIB,t
   slow=$(call PAD_LIB,slow_1p08V_3p0V_125C)
 check-views: views
 	python3 scripts/check_views.py --def $(PNR_DIR)/6_final.def --kit-lef $(PLATFORM_LEF) \
-	  --views $(VIEWS_DIR) --sdc $(FUNC_SDC) --pad-liberty $(VIEWS_PAD_LIBS) --design $(or $(DESIGN_NAME),wabash_corr)
+	  --views $(VIEWS_DIR) --sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --pad-liberty $(VIEWS_PAD_LIBS) \
+	  --design $(or $(DESIGN_NAME),wabash_corr)
 
 # The same check must fail on views with the pin irq taken out of the LEF, the fast and slow
 # models swapped, the typical model's IOVDD at the core's voltage and the fast and slow SPEFs
@@ -211,7 +223,8 @@ check-views-bad: views
 	mkdir -p $(VIEWS_BAD)
 	cp -s $(abspath $(VIEWS_DIR))/* $(VIEWS_BAD)/
 	rm $(VIEWS_BAD)/wabash_corr.lef $(VIEWS_BAD)/wabash_corr_fast.lib $(VIEWS_BAD)/wabash_corr_slow.lib \
-	  $(VIEWS_BAD)/wabash_corr_typ.lib
+	  $(VIEWS_BAD)/wabash_corr_typ.lib $(VIEWS_BAD)/wabash_corr_shift.sdc
+	cp $(FUNC_SDC) $(VIEWS_BAD)/wabash_corr_shift.sdc
 	sed -E 's/^( *voltage_map *\( *"?IOVDD"? *, *)[-0-9.eE+]+/\11.2/' $(VIEWS_DIR)/wabash_corr_typ.lib \
 	  > $(VIEWS_BAD)/wabash_corr_typ.lib
 	sed '/^  PIN irq$$/,/^  END irq$$/d' $(VIEWS_DIR)/wabash_corr.lef > $(VIEWS_BAD)/wabash_corr.lef
@@ -220,17 +233,19 @@ check-views-bad: views
 	ln -sf $(abspath $(VIEWS_DIR))/wabash_corr_fast.spef $(VIEWS_BAD)/wabash_corr_slow.spef
 	ln -sf $(abspath $(VIEWS_DIR))/wabash_corr_slow.spef $(VIEWS_BAD)/wabash_corr_fast.spef
 	! python3 scripts/check_views.py --def $(PNR_DIR)/6_final.def --kit-lef $(PLATFORM_LEF) \
-	  --views $(VIEWS_BAD) --sdc $(FUNC_SDC) --pad-liberty $(VIEWS_PAD_LIBS) > $(VIEWS_BAD)/check.log 2>&1
+	  --views $(VIEWS_BAD) --sdc $(FUNC_SDC) --shift-sdc $(SHIFT_SDC) --pad-liberty $(VIEWS_PAD_LIBS) \
+	  > $(VIEWS_BAD)/check.log 2>&1
 	grep -q "^FAIL Liberty typ supplies at the typ pad library's voltages: .*differ: IOVDD 1.2 V, pad library 3.3 V" \
 	  $(VIEWS_BAD)/check.log
 	grep -q "^FAIL LEF pins: 29 in the LEF, 30 in the DEF; missing 1: irq$$" $(VIEWS_BAD)/check.log
 	grep -q "^FAIL delays, slews and minimum periods ordered fast < typ < slow: 0 of" $(VIEWS_BAD)/check.log
 	grep -q "^FAIL SPEF total capacitance ordered fast < typ < slow:" $(VIEWS_BAD)/check.log
 	grep -q "^FAIL SPEF capacitance of every net ordered fast <= typ <= slow:" $(VIEWS_BAD)/check.log
+	grep -q "^FAIL hand-off SDC $(VIEWS_BAD)/wabash_corr_shift.sdc equals $(SHIFT_SDC)$$" $(VIEWS_BAD)/check.log
 	mkdir -p $(VIEWS_BAD)/no_spef
 	! $(MAKE) --no-print-directory -o $(PNR_DIR)/6_final.odb views VIEWS_DIR=$(VIEWS_BAD)/no_spef \
 	  VIEWS_SPEF_DIR=$(VIEWS_BAD)/no_spef > $(VIEWS_BAD)/no_spef.log 2>&1
 	grep -q "views: no slow SPEF $(VIEWS_BAD)/no_spef/slow_1p08V_125C.spef" $(VIEWS_BAD)/no_spef.log
-	@echo "check-views-bad: the check failed on the missing pin, the swapped models, the core voltage on IOVDD" \
-	  "and the swapped SPEFs," \
+	@echo "check-views-bad: the check failed on the missing pin, the swapped models, the core voltage on IOVDD," \
+	  "the swapped SPEFs and the functional SDC in place of the shift SDC," \
 	  "and the views stopped without sign-off's SPEFs, as they must"

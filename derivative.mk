@@ -147,3 +147,17 @@ derivative-signoff: derivative-gds
 # One of the project's scripts on the grade, by name: make derivative-check-NAME
 derivative-check-%: $(DERIVATIVE_STAMP)
 	$(DERIVATIVE_CHECK) $*
+
+# Hand-off views of the grade, as the released chip's: its GDS, then the views of its routed database
+# with sign-off's extraction of it, and their check against the layout
+.PHONY: derivative-views derivative-check-views derivative-pad-list
+derivative-views: derivative-gds
+	$(DERIVATIVE_CHECK) views
+
+derivative-check-views: derivative-gds
+	$(DERIVATIVE_CHECK) check-views
+
+# Pad list and bond diagram of the grade by the released chip's script, compared with the released list
+derivative-pad-list: derivative-gds
+	python3 scripts/pad_list.py --def $(DERIVATIVE_PNR_DIR)/6_final.def --gds $(DERIVATIVE_GDS_DIR)/$(DERIVATIVE).gds \
+	  --out doc/pad_list_$(DERIVATIVE).rst --compare doc/pad_list.rst

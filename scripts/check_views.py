@@ -826,6 +826,7 @@ def main():
     parser.add_argument("--kit-lef", required=True, help="folder of the kit's LEF files")
     parser.add_argument("--views", required=True, help="folder of the hand-off views")
     parser.add_argument("--sdc", required=True, help="the functional SDC that the views copy")
+    parser.add_argument("--shift-sdc", required=True, help="the scan shift SDC that the views copy")
     parser.add_argument("--design", default=DESIGN, help="the top's name, which names the view files")
     parser.add_argument("--pad-liberty", nargs=3, required=True, metavar="CORNER=FILE",
                         help="the kit's pad library of each corner (fast, typ, slow), for the supplies")
@@ -861,6 +862,9 @@ def main():
 
         check_sdc(report, os.path.join(views, f"{DESIGN}.sdc"), os.path.join(views, "func_model.sdc"),
                   arguments.sdc)
+        shift = os.path.join(views, f"{DESIGN}_shift.sdc")
+        report.check(open(shift).read() == open(arguments.shift_sdc).read(),
+                     f"hand-off SDC {shift} equals {arguments.shift_sdc}")
     except (InputError, OSError, KeyError, ValueError, IndexError, TypeError) as error:
         print(f"FAIL the check could not run: {type(error).__name__}: {error}")
         return 1
