@@ -268,8 +268,11 @@ module tb_wabash_corr;
     return word;
   endfunction
 
+  // The wait is on fe_edges itself, a trigger that every call shares. Verilator gives each
+  // inlined call of a wait on an expression its own trigger and evaluates them all at every step.
   task automatic wait_edges_from(input longint edge_index);
-    wait (fe_edges >= edge_index);
+    while (fe_edges < edge_index)
+      @(fe_edges);
   endtask
 
   // Quad SPI host, mode 0
