@@ -350,13 +350,9 @@ The eight-lane grade runs the same twelve runs on its own copy of the sources
 (``build/wabash_corr48/src``), whose model and testbench take ``LANES`` = 8 from the grade's top
 and whose cases the model writes again at eight lanes. ``signoff run signoff/wabash_corr48.toml
 --only lock,design,bench`` passed all twelve on 2026-12-24 (in the working tree before commit
-``4ed40c3``, with the same sources), with ``pass_cycles`` 16,368 and ``reload_cycles`` 115. The simulation
-took 47 s in all on a loaded machine, over the 40 s that sign-off advises for gate-level and mutant
-runs, and about 40 s on a quiet one, so the grade's bench has no margin there. In the CI run of
-commit ``98ff757``, beside a ``make signoff`` run, sign-off noted 58 s for the grade's bench runs (and
-54 s for the late change's copy); the advice is a note and fails nothing, and the bench has not
-been shortened. Coverage and mutants
-of the same sources (``--only coverage,mutants``):
+``4ed40c3``, with the same sources), with ``pass_cycles`` 16,368 and ``reload_cycles`` 115. Its
+simulation time is given under Bench time below. Coverage and mutants of the same sources (``--only
+coverage,mutants``):
 
 .. list-table::
    :header-rows: 1
@@ -381,3 +377,138 @@ The lines and branches not reached are those of the released chip above. The six
 mutants are the released chip's survivors in the same places, renumbered, and the reasons given
 above for them hold at eight lanes. The ``resets`` run treats slots 48 to 63 as never running,
 which holds at eight lanes but not at nine or ten.
+
+Bench time
+----------
+
+Sign-off adds up the simulator's CPU time over the runs and advises at most 40 s, because the
+gate-level and mutant checks repeat every run. The advice is a note and fails nothing. Before the
+change below, the grade's runs took 47 s on a loaded machine and about 40 s on a quiet one
+(2026-12-24), and in the CI run of commit ``98ff757`` sign-off noted 58 s for the grade and 54 s for
+the late change's copy, which had taken 19.9 s on 2026-12-23. Load on the shared machine moves
+these figures by a factor of two or more.
+
+Two things make the grade's bench longer than the released chip's. The late change's
+``saturation`` scripts follow ``accum`` and ``resets`` (``+then``), which adds 12.9 ms to the
+39.3 ms that the released chip's runs simulate. Eight lanes also cost more for each simulated
+microsecond than six. Before the change we saw 1.22 ms of simulation for each CPU second at six
+lanes and 0.97 ms at eight.
+
+A profile of the grade's ``accum`` run (``perf record`` on sign-off's bench binary) put 41% of the
+time in the simulator's trigger evaluation and its scheduling of suspended processes, and not in
+the design. Under callgrind the same functions took 60% of the grade's ``reset_sweep`` run.
+``wait_edges_from`` held ``wait (fe_edges >= edge_index)``, and Verilator inlines a task at every
+call. Each of the 34 inlined copies in the grade's bench (31 in the released chip's) got a trigger
+and a scheduler of its own, which were evaluated and polled after every active step whether a
+process waited on them or not. The task now loops on ``@(fe_edges)``, so all calls share one
+trigger and the grade's bench has 9 trigger schedulers instead of 42 (39 in the released chip's).
+A waiting process wakes at every front-end edge and tests its edge count again, so it resumes at
+the same edge as before. Each run printed the same lines before and after the change, checks and
+printed times included.
+
+Under callgrind the grade's ``reset_sweep`` run then fell from 4.83 to 2.78 billion instructions,
+and the released chip's from 4.42 to 2.55 billion. The grade's scheduler calls fell from
+36.6 million (42 for each of 871,236 active steps) to 8.1 million (9 for each of 895,690 steps).
+The 24,454 steps added are the waiting process's wake-ups at front-end edges.
+
+The runs below are from ``signoff run signoff/wabash_corr.toml --only lock,design,bench`` and the
+same for ``signoff/wabash_corr48.toml`` after ``make derivative-src``, on 2026-12-24 on this
+project's build machine. The load average was between 3 and 13 on 15 cores. All twelve runs
+passed in each of the four. Times are CPU seconds as Verilator reports them, and their sum is
+sign-off's figure.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 12 12 12 12 12
+
+   * - Run
+     - Simulated, 6 lanes (ms)
+     - 6 lanes before (s)
+     - 6 lanes after (s)
+     - 8 lanes before (s)
+     - 8 lanes after (s)
+   * - ``workload``
+     - 4.25
+     - 3.71
+     - 3.14
+     - 4.51
+     - 3.74
+   * - ``review``
+     - 3.75
+     - 2.81
+     - 2.54
+     - 4.08
+     - 3.08
+   * - ``context``
+     - 4.31
+     - 3.71
+     - 2.93
+     - 4.66
+     - 3.78
+   * - ``accum`` (8 lanes: ``+then=saturation``, 10.16 ms)
+     - 3.76
+     - 3.36
+     - 2.61
+     - 11.62
+     - 6.87
+   * - ``resets`` (8 lanes: ``+then=saturation_resets``, 11.16 ms)
+     - 4.65
+     - 4.13
+     - 2.61
+     - 10.17
+     - 7.46
+   * - ``reset_min``, seed 1
+     - 3.56
+     - 2.58
+     - 2.36
+     - 4.55
+     - 2.29
+   * - ``reset_min``, seed 2
+     - 3.57
+     - 2.89
+     - 1.97
+     - 3.92
+     - 2.38
+   * - ``reset_sweep``
+     - 1.50
+     - 1.16
+     - 1.23
+     - 1.56
+     - 1.03
+   * - ``host``, ``commit_during_reload``
+     - 1.40
+     - 1.34
+     - 0.99
+     - 1.99
+     - 1.25
+   * - ``time``
+     - 2.29
+     - 1.70
+     - 1.26
+     - 2.07
+     - 1.68
+   * - ``test_mode``
+     - 0.02
+     - 0.00
+     - 0.00
+     - 0.01
+     - 0.01
+   * - ``overrun``, ``period_ns`` 11
+     - 6.24
+     - 4.71
+     - 3.23
+     - 5.14
+     - 4.25
+   * - All
+     - 39.3
+     - 32.1
+     - 24.9
+     - 54.3
+     - 37.8
+
+The grade's runs are now under the advised 40 s on this machine, by 2.2 s, so a loaded machine can
+still take them over it. What is left is the design's own evaluation and the longer runs of the
+late change, which the bench needs for its checks and which were not shortened. Building the bench
+takes far longer than running it. Sign-off's bench check took 946 to 1,088 s here, nearly all in
+compiling one C++ file of 8.7 to 9.5 MB, which holds the run selection with every task inlined into
+it. This change does not touch that.
