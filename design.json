@@ -65,8 +65,8 @@
       "+test=reset_min +seed=1",
       "+test=reset_min +seed=2",
       "+test=reset_sweep",
-      "+test=host +commit_during_reload",
-      "+test=time",
+      "+test=host +commit_during_reload +back_to_back_commits",
+      "+test=time +script=commit_boundary",
       "+test=test_mode",
       "+test=overrun +period_ns=11"
     ]

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 """Writes the testbench's scripts and sample streams to tests/cases. Run: python3 model/make_cases.py"""
 
+import copy
 import math
 import os
 import random
@@ -911,7 +912,123 @@ def overrun():
     return sc
 
 
-SCENARIOS = [workload, review, context, accum, resets, overrun]
+# Commits against the pass boundaries of one block of six passes, each placed from the boundary
+# schedule so that the reload's rate writes fall among the lanes' word-0 loads, among their word-1
+# and word-2 loads, after their loads, and before them
+BOUNDARY_CASES = {1: "word 0", 2: "words 1 and 2", 3: "after", 4: "before"}
+
+# SPI clocks from the start of a three-word burst to the last clock of its third word
+COMMIT_BURST_CLOCKS = 8 + 3 * 16
+
+
+def commit_boundary():
+    """Commits placed across four pass boundaries of a block. For each aided slot the boundary
+    schedule says whether its load of word 0 came before the reload's start, so the pass ran on the
+    old rate, or waited for the reload's write, so it ran on the new one. A slot whose order the
+    schedule leaves open is left out of that commit's aiding. Contexts and sums against the model."""
+    sc = Scenario("commit_boundary", 808)
+    sc.boundary_schedule = True
+    schedule = tl.BoundarySchedule(sc.clk_ns)
+    period = schedule.period
+    lanes = m.LANES
+    rng = sc.rng
+    sats = satellites(81, 6)
+    sc.add_stream_blocks(make_stream(sats, 1, 82))
+    running = list(range(m.RUNNING_SLOTS))
+    tracked = {slot: sats[slot % 6] for slot in running}
+    contexts = {}
+    for slot in running:
+        contexts[slot] = tracked[slot].context(0, early_offset=rng.choice([0, 0, 1, -1]),
+                                               carrier_offset=rng.uniform(-30, 30),
+                                               reserved=rng.getrandbits(8))
+    velocity = [rng.uniform(-40.0, 40.0) for _ in range(3)]
+    drift = rng.uniform(-150.0, 150.0)
+    geometry = [geometry_word(rng) for _ in range(64)]
+    for slot in running:
+        geometry[slot] = tracking_geometry(rng, tracked[slot].doppler, velocity, drift)
+    all_aided = sum(1 << slot for slot in running)
+
+    sc.chip_reset(200)
+    sc.label("commit boundary reset")
+    sc.read(REG(m.REG_ID))
+    sc.align(0, side=0)
+    sc.label("commit boundary setup")
+    sc.write(REG(m.REG_RATE_BASE), (NOMINAL_CODE_RATE << 32) | 0)
+    sc.write(REG(m.REG_RATE_SCALE), scale_word(CARRIER_SCALE_L1, CODE_SCALE_L1))
+    sc.write(REG(m.REG_ACC_CONFIG), 1 | (4 << 16))
+    sc.write(REG(m.REG_CHAN_AIDING), all_aided)
+    write_slot_words(sc, 3, list(range(64)), geometry)
+    for word in range(3):
+        write_slot_words(sc, word, running, [contexts[slot][word] for slot in running])
+    write_predictions(sc, {epoch: random_word(rng) for epoch in slot_epochs(contexts)})
+    preset_history(sc, rng, 0, len(running))
+    for bank in (0, 1):
+        preset_acc(sc, rng, bank, 0, len(running))
+    commit_vehicle(sc, rng, velocity, drift)
+    sc.wait_ns(3000)
+    read_slot_words(sc, 0, 0, len(running))
+
+    sc.wait_edge(1, 200)
+    sc.write(REG(m.REG_CHAN_ENABLE), all_aided)
+
+    epoch = sc.epoch()
+    state = schedule.new_block(epoch.edge_time(1, m.SAMPLES_PER_BLOCK - 1))
+    for pass_index in range(m.PASSES):
+        case = BOUNDARY_CASES.get(pass_index)
+        if case is None:
+            schedule.boundary(state, pass_index, [])
+            continue
+
+        # the reload's start, one nanosecond past the schedule's point for the case
+        if case == "word 0":
+            target = schedule.load_window(state, pass_index, lanes - 1 - (lanes - 5) // 2)[1] + 1.0
+        elif case == "words 1 and 2":
+            target = schedule.load_window(state, pass_index, 0)[1] + period + 1.0
+        elif case == "after":
+            target = schedule.load_window(state, pass_index, 0)[1] + (2 * lanes + 1) * period + 1.0
+        else:
+            target = schedule.activity(state, pass_index)[0] - (len(running) + 3) * period
+        start = target - tl.COMMIT_CYCLES * period - 20.0 - tl.SPI_NS * (COMMIT_BURST_CLOCKS - 1)
+        edge_index = math.floor((start - epoch.origin) / tl.FE_NS)
+        block, sample = divmod(edge_index, m.SAMPLES_PER_BLOCK)
+        delay = round(start - epoch.edge_time(block, sample))
+        start = epoch.edge_time(block, sample) + delay
+        arrival = schedule.arrival(start + 20.0 + tl.SPI_NS * (COMMIT_BURST_CLOCKS - 1))
+
+        # slots whose order the schedule leaves open keep their rate
+        trial = copy.deepcopy(state)
+        windows = schedule.boundary(trial, pass_index, [tl.Reload(arrival, running)])
+        free = [pass_index * lanes + lane for lane, window in windows.items() if window[2] == "free"]
+        aided = [slot for slot in running if slot not in free]
+        windows = schedule.boundary(state, pass_index, [tl.Reload(arrival, aided)])
+        outcomes = {window[2] for lane, window in windows.items()
+                    if pass_index * lanes + lane in aided}
+        wanted = {"word 0": {"old", "new"}, "words 1 and 2": {"old"}, "after": {"old"},
+                  "before": {"new"}}[case]
+        if outcomes != wanted:
+            raise ScenarioError(f"commit_boundary: the commit {case} at pass {pass_index} gives "
+                                f"rates {sorted(outcomes)}")
+
+        sc.write(REG(m.REG_CHAN_AIDING), sum(1 << slot for slot in aided))
+        sc.wait_edge(block, sample)
+        sc.label(f"commit {case}"[:24])
+        sc.wait_ns(delay)
+        moved = [value + rng.uniform(-8.0, 8.0) for value in velocity]
+        vel_xy, vel_z_drift = vehicle_words(moved, drift)
+        sc.burst_write(REG(m.REG_VEL_XY), [vel_xy, vel_z_drift, 1])
+
+    sc.wait_edge(2, 13600)
+    sc.write(REG(m.REG_CHAN_ENABLE), 0)
+    sc.wait_edge(2, 15800)
+    sc.label("commit boundary block 1")
+    for word in range(3):
+        read_slot_words(sc, word, 0, len(running))
+    read_acc(sc, 0, 0, len(running))
+    sc.end()
+    return sc
+
+
+SCENARIOS = [workload, review, context, accum, resets, overrun, commit_boundary]
 
 
 def write_hex(path, words, width=16):

@@ -139,6 +139,7 @@ class Scenario:
         self.end_time = None
         self.aiding_history = [(-math.inf, 0)]
         self.mark = 0.0
+        self.boundary_schedule = False
 
     def aiding_at(self, time):
         value = 0
@@ -414,6 +415,9 @@ class Simulator:
         self.busy_lo = -math.inf
         self.idle_from = -math.inf
         self.dropped = []
+        self.schedule = BoundarySchedule(scenario.clk_ns) if scenario.boundary_schedule else None
+        self.block_state = None
+        self.reloads = []
 
     def fail(self, text):
         raise ScenarioError(f"{self.scenario.name}: {text}")
@@ -519,6 +523,8 @@ class Simulator:
                           f"run until {self.idle_from:.0f} ns")
             self.busy = True
             self.busy_lo = lo
+            if self.schedule is not None:
+                self.block_state = self.schedule.new_block(epoch.edge_time(block, m.SAMPLES_PER_BLOCK - 1))
             self.pass_decision(0, lo, hi + 1500.0, samples, block, first=True)
         return apply
 
@@ -542,6 +548,9 @@ class Simulator:
                        name=f"pass decision {first_pass}"), check=True)
 
     def start_pass(self, pass_index, slots, lo, hi, samples, block):
+        if self.schedule is not None:
+            self.start_scheduled_pass(pass_index, slots, lo, samples, block)
+            return
         loaded = {}
         store_lo = lo + self.pass_ns
         store_hi = hi + self.pass_ns + BOUNDARY_SLACK
@@ -563,6 +572,41 @@ class Simulator:
             if hit[1] > hi and hit[1] < store_lo:
                 return
             self.fail(f"pass {pass_index} of block {block} meets a {hit[0]} reset at a boundary")
+        self.add_stores(pass_index, slots, loaded, store_lo, store_hi, samples, block)
+
+    def start_scheduled_pass(self, pass_index, slots, lo, samples, block):
+        """A pass whose loads take their times from the boundary schedule, each with the rate word
+        that the reloads around it leave."""
+        schedule = self.schedule
+        state = self.block_state
+        if pass_index != state.next_pass:
+            self.fail(f"pass {pass_index} of block {block}: the boundary schedule needs every pass to run")
+        windows = schedule.boundary(state, pass_index, self.reloads)
+        period = schedule.period
+        store_lo = min(window[0] for window in windows.values()) + m.SAMPLES_PER_BLOCK * period
+        store_hi = (max(window[1] for window in windows.values())
+                    + (schedule.pass_cycles + 3 * schedule.lanes) * period + BOUNDARY_SLACK)
+        if self.reset_overlaps(lo, store_hi) is not None:
+            self.fail(f"pass {pass_index} of block {block} meets a reset, which the boundary schedule "
+                      f"does not follow")
+        self.busy_lo = store_lo
+        self.release_dumps(lo, store_hi)
+        loaded = {}
+        for slot in slots:
+            load_lo, load_hi, outcome = windows[slot - pass_index * m.LANES]
+            resources = [("ctx", (word << 6) | slot) for word in range(3)]
+
+            def load(chip, slot=slot):
+                words = chip.load(slot)
+                if any(word is None for word in words):
+                    self.fail(f"slot {slot} runs in block {block} with an unknown context word")
+                loaded[slot] = words
+
+            self.add(Event(load_lo, load_hi, "lane", reads=resources, writes=resources[1:], apply=load,
+                           name=f"load slot {slot} ({outcome} rate)"))
+        self.add_stores(pass_index, slots, loaded, store_lo, store_hi, samples, block)
+
+    def add_stores(self, pass_index, slots, loaded, store_lo, store_hi, samples, block):
         for slot in slots:
             resources = [("ctx", (word << 6) | slot) for word in (1, 2)]
 
@@ -643,12 +687,15 @@ class Simulator:
 
     def add_commit(self, commit):
         """Commits cross the same path, so the gap between two of them is the SPI gap."""
+        schedule = self.schedule
         gap = commit.lo - self.last_commit
-        overrun = gap + 40.0 < self.last_reload_cycles * self.clk_ns
+        overrun = schedule is None and gap + 40.0 < self.last_reload_cycles * self.clk_ns
         if not overrun and gap < (self.last_reload_cycles + 60) * self.clk_ns + REGISTER_LATENCY:
             self.fail(f"commit at {commit.lo:.0f} ns may or may not meet the reload before it")
         lo = max(commit.lo, self.reload_free_lo)
         hi = max(commit.hi, self.reload_free)
+        if schedule is not None:
+            lo, hi = schedule.arrival(commit.lo)
         if overrun:
             self.add(Event(commit.lo, commit.hi, "reload", writes=[("accstate",)],
                            apply=lambda chip: setattr(chip, "irq_status", chip.irq_status | 8),
@@ -671,6 +718,8 @@ class Simulator:
         for index, slot in enumerate(aided):
             slot_lo = lo + 2 * index * self.clk_ns
             slot_hi = hi + (2 * index + 60) * self.clk_ns
+            if schedule is not None:
+                slot_lo, slot_hi = schedule.write((lo, hi), index)
 
             def write(chip, slot=slot):
                 geometry = chip.ctx[(3 << 6) | slot]
@@ -690,6 +739,8 @@ class Simulator:
         self.reload_free_lo = lo + 2 * len(aided) * self.clk_ns
         self.last_commit = commit.lo
         self.last_reload_cycles = 2 * len(aided)
+        if schedule is not None:
+            self.reloads.append(Reload((lo, hi), aided))
 
     def scenario_aiding_hint(self, commit):
         return self.scenario.aiding_at(commit.lo)
@@ -710,3 +761,123 @@ class Simulator:
             self.busy = False
             self.idle_from = stop
         return apply
+
+
+# Pass boundary schedule
+
+# The bench's clock toggles every half period, rounded to its 1 ps time step
+def bench_period(clk_ns):
+    return 2 * ((round(clk_ns * 1000) + 1) // 2) / 1000.0
+
+
+# Cycles of the design's boundary sequence, counted in the core clock edges that register each step.
+# A block completes two front-end edges after its last sample is captured, through the two-flop
+# synchronizer. The first word-0 load of a block follows its completion by 5 cycles. A pass with
+# stores before it starts 16,368 + 5 x LANES + 22 cycles after the one before (plan, Schedule). The
+# lanes load word 0 farthest lane first, one a cycle, then words 1 and 2 the same way, and the stores
+# start at most 2 x LANES + 10 cycles before the first load. A commit's reload starts 5 cycles after
+# the first core edge that follows the last clock of its SPI word. It reads ahead for 8 cycles, in
+# which it may leave the port free for up to two loads, writes the rate word of its n-th aided slot
+# 2n + 8 cycles after its start at the latest, and may leave up to four cycles free between its last
+# writes.
+FIRST_LOAD_CYCLES = 5
+BOUNDARY_EXTRA_CYCLES = 22
+COMMIT_CYCLES = 5
+READ_AHEAD_CYCLES = 8
+READ_AHEAD_FREE = 2
+TAIL_FREE = 4
+
+
+class Reload:
+    def __init__(self, arrival, aided):
+        self.arrival = arrival
+        self.aided = list(aided)
+
+
+class BlockState:
+    def __init__(self, done):
+        self.done = done
+        self.delay = [0, 0]
+        self.next_pass = 0
+
+
+class BoundarySchedule:
+    """Windows, in bench time, of the lanes' word-0 loads at each pass start of a block and of a
+    reload's rate writes. Each window spans the cycles that the clock phases leave open, and a
+    reload that meets a boundary moves every later window by its length."""
+
+    def __init__(self, clk_ns, lanes=None):
+        self.lanes = m.LANES if lanes is None else lanes
+        self.period = bench_period(clk_ns)
+        self.pass_cycles = m.SAMPLES_PER_BLOCK + 5 * self.lanes + BOUNDARY_EXTRA_CYCLES
+
+    def new_block(self, last_edge):
+        start = last_edge + 2 * FE_NS + 2 * self.period
+        return BlockState((start, start + self.period))
+
+    def first_load(self, state, pass_index):
+        cycles = FIRST_LOAD_CYCLES + pass_index * self.pass_cycles
+        return (state.done[0] + (cycles + state.delay[0]) * self.period,
+                state.done[1] + (cycles + state.delay[1]) * self.period)
+
+    def load_window(self, state, pass_index, lane):
+        first = self.first_load(state, pass_index)
+        position = self.lanes - 1 - lane
+        return first[0] + position * self.period, first[1] + position * self.period
+
+    def activity(self, state, pass_index):
+        """From the first store to the last load of a boundary"""
+        first = self.first_load(state, pass_index)
+        lead = 0 if pass_index == 0 else 2 * self.lanes + 10
+        return first[0] - lead * self.period, first[1] + (3 * self.lanes - 1) * self.period
+
+    def arrival(self, edge):
+        """The cycle in which a commit whose SPI word ends at `edge` starts its reload"""
+        return edge + COMMIT_CYCLES * self.period, edge + (COMMIT_CYCLES + 1) * self.period
+
+    def write(self, arrival, index):
+        return arrival[0] + (2 * index + 1) * self.period, arrival[1] + (2 * index + 8) * self.period
+
+    def reload_end(self, reload):
+        return reload.arrival[1] + (2 * len(reload.aided) + 6) * self.period
+
+    def boundary(self, state, pass_index, reloads):
+        """Each lane's word-0 load window and rate: 'old' for a load before the reload's start, 'new'
+        for one that waits until the reload has written the lane's slot, 'free' where the order is
+        not fixed. Adds the boundary's delay to the block."""
+        period = self.period
+        lanes = self.lanes
+        windows = {}
+        for lane in range(lanes):
+            lo, hi = self.load_window(state, pass_index, lane)
+            windows[lane] = (lo, hi, "old")
+        low, high = self.activity(state, pass_index)
+        for reload in reloads:
+            end = self.reload_end(reload)
+            start_lo, start_hi = reload.arrival
+            if start_lo > high or end < low:
+                continue
+            count = len(reload.aided)
+            waiting = 0
+            for position in range(lanes):
+                lane = lanes - 1 - position
+                lo, hi, outcome = windows[lane]
+                if hi <= start_lo:
+                    continue
+                late = max(hi, end) + (3 * lanes + 8) * period
+                blocked = lo > start_hi
+                in_read_ahead = lo <= start_hi + READ_AHEAD_CYCLES * period
+                if blocked and (waiting >= READ_AHEAD_FREE or not in_read_ahead):
+                    windows[lane] = (max(lo, start_lo + (2 * count - 3) * period), late, "new")
+                else:
+                    windows[lane] = (lo, late, "free")
+                if blocked and in_read_ahead:
+                    waiting += 1
+            # Words that the reload's free cycles cannot all take keep the boundary waiting to its end
+            first = self.first_load(state, pass_index)
+            remaining = int((first[0] + (3 * lanes - 1) * period - start_hi) / period) + 1
+            if start_lo >= low and remaining > READ_AHEAD_FREE + TAIL_FREE:
+                state.delay[0] += 2 * count
+            state.delay[1] += 2 * count + 8
+        state.next_pass = pass_index + 1
+        return windows

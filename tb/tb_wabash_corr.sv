@@ -1719,6 +1719,148 @@ module tb_wabash_corr;
              now_text(), unseen_after, seen_after, KEPT_BOUND);
   endtask
 
+  // Commits in every SPI transaction
+
+  // One SPI write a commit comes about every 106 cycles at 25 MHz, and a reload of 54 aided slots
+  // takes 115, so the reloads run back to back and hold the context port ahead of the lanes. A block
+  // of commits every 2 us comes first, then one of commits in every transaction, then a lone commit.
+  // Velocity and range rate are 0, so every rate word equals RATE_BASE. INTERVAL is 1, so the bank
+  // swap after each block raises irq once the block's last dump is in, which times the passes
+  // without a read between the commits.
+  localparam real SPARSE_COMMIT_NS = 2000.0;
+  localparam int  STREAM_AIDED = 54;
+
+  real last_irq_rise = -1.0;
+
+  initial forever begin
+    @(posedge irq);
+    last_irq_rise = $realtime;
+  end
+
+  task automatic commit_until(input longint last_edge, input real spacing, output int count);
+    real next;
+    count = 0;
+    next = $realtime;
+    while (fe_edges < last_edge) begin
+      if (next > $realtime)
+        #(next - $realtime);
+      next = $realtime + spacing;
+      spi_write(REG_COMMIT, 64'd1);
+      count++;
+    end
+  endtask
+
+  // Cycles from the completion of block `block` (from fe_origin) to irq's rise after it
+  task automatic passes_cycles(input int block, output real cycles);
+    real completion;
+    completion = edge_time[(fe_origin + longint'(block + 1) * SAMPLES_PER_BLOCK) % HISTORY];
+    while (last_irq_rise < completion && $realtime < completion + 2.0e6)
+      #1000.0;
+    cycles = (last_irq_rise - completion) / clk_period;
+    checks++;
+    if (last_irq_rise < completion)
+      fail($sformatf("irq did not rise after the passes of block %0d", block));
+  endtask
+
+  task automatic check_reload_timing(input string what, input bit pass_expected);
+    logic [63:0] data;
+    read_value(REG_TIMING_MAX, data);
+    checks++;
+    if (data[63:32] == 0 || data[63:32] > RELOAD_BOUND)
+      fail($sformatf("%s: TIMING_MAX reload %0d cycles, bound %0d", what, data[63:32], RELOAD_BOUND));
+    if (pass_expected)
+      check64({what, ": TIMING_MAX pass"}, data, 64'(SAMPLES_PER_BLOCK), 64'hFFFF_FFFF);
+    spi_write(REG_TIMING_MAX, 64'd0);
+  endtask
+
+  task automatic test_back_to_back_commits();
+    logic [63:0] base;
+    logic [63:0] data;
+    logic [63:0] irq_status;
+    int count;
+    real sparse;
+    real stream;
+    bit dropped;
+
+    chip_reset(100.0);
+    check_id("back-to-back commits");
+    check_restart(0, "back-to-back commits", fe_mark, fe_mark + 8);
+
+    // set-up
+    for (int slot = 0; slot < STREAM_AIDED; slot++)
+      xfer[slot] = {16'd0, random64() & 64'h0000_FFFF_FFFF_FFFF};
+    spi_write_burst(ctx(3, 0), STREAM_AIDED);
+    for (int word = 0; word < 3; word++) begin
+      for (int slot = 0; slot < RUNNING_SLOTS; slot++)
+        xfer[slot] = random64();
+      spi_write_burst(ctx(word, 0), RUNNING_SLOTS);
+    end
+    base = random64();
+    spi_write(REG_RATE_BASE, base);
+    spi_write(REG_RATE_SCALE, {8'd0, 24'(-458), 8'd0, 24'(-353016)});
+    spi_write(REG_CHAN_AIDING, (64'd1 << STREAM_AIDED) - 64'd1);
+    spi_write(REG_ACC_CONFIG, 64'd1);
+    spi_write(REG_CONTROL, 64'd1);
+    spi_write(REG_IRQ_ENABLE, 64'd1);
+    spi_write(REG_CHAN_ENABLE, RUNNING_MASK);
+    spi_write(REG_IRQ_STATUS, 64'hF);
+    spi_write(REG_TIMING_MAX, 64'd0);
+
+    // a commit every 2 us through the passes of block 0: no commit meets a reload and both blocks are taken
+    wait_edges_from(fe_origin + SAMPLES_PER_BLOCK - 300);
+    commit_until(fe_origin + 2 * SAMPLES_PER_BLOCK + 300, SPARSE_COMMIT_NS, count);
+    passes_cycles(0, sparse);
+    read_check(REG_IRQ_STATUS, 64'h1, 64'hF, "after commits every 2 us");
+    read_check(REG_STATUS, 64'h4, 64'h5, "after commits every 2 us, block 1 taken");
+    check_reload_timing("commits every 2 us", 1'b1);
+    $display("%s: %0d commits every %0.0f ns: block 0's passes took %0.1f cycles", now_text(), count,
+             SPARSE_COMMIT_NS, sparse);
+    spi_write(REG_IRQ_STATUS, 64'hF);
+
+    // a commit in every transaction through the passes of block 1
+    commit_until(fe_origin + 3 * SAMPLES_PER_BLOCK + 300, 0.0, count);
+    passes_cycles(1, stream);
+    read_value(REG_IRQ_STATUS, irq_status);
+    read_value(REG_STATUS, data);
+    dropped = irq_status[1];
+    check64("after commits in every transaction, COMMIT_OVERRUN", irq_status, 64'h8, 64'h8);
+    check_reload_timing("commits in every transaction", 1'b0);
+    $display("%s: %0d commits in every transaction: block 1's passes took %0.1f cycles, %0.1f more, OVERRUN %0d",
+             now_text(), count, stream, stream - sparse, dropped);
+    checks++;
+    if (stream < sparse + 6.0 * STREAM_AIDED)
+      fail($sformatf("block 1's passes took %0.1f cycles under the commits, only %0.1f more than block 0's",
+                     stream, stream - sparse));
+    // a block that completes while the passes run is dropped with OVERRUN and its side fills again
+    checks++;
+    if (dropped != (stream > real'(SAMPLES_PER_BLOCK) * FE_PERIOD / clk_period) || dropped != !data[0])
+      fail($sformatf("OVERRUN %0d, filling side %0d, block 1's passes %0.1f cycles against a block of %0.1f",
+                     dropped, data[0], stream, real'(SAMPLES_PER_BLOCK) * FE_PERIOD / clk_period));
+    read_check(ctx(0, STREAM_AIDED - 1), base, '1, "rate word after the commits");
+
+    // the commits stop: a whole pass at one sample a cycle, and a lone commit's reload within 120 cycles
+    #(real'(SAMPLES_PER_BLOCK + 200) * clk_period);
+    spi_write(REG_COMMIT, 64'd1);
+    #3000.0;
+    read_value(REG_TIMING_MAX, data);
+    check64("after the commits stop: TIMING_MAX pass", data, 64'(SAMPLES_PER_BLOCK), 64'hFFFF_FFFF);
+    checks++;
+    if (data[63:32] == 0 || data[63:32] > 120)
+      fail($sformatf("after the commits stop: TIMING_MAX reload %0d cycles, bound 120", data[63:32]));
+  endtask
+
+  // A bench-built run may play a script from tests/cases after its own steps (+script=NAME)
+  task automatic play_script();
+    string name;
+    if (!$value$plusargs("script=%s", name))
+      return;
+    $display("%s: script %s", now_text(), name);
+    test_name = name;
+    model_start = -1;
+    load_files();
+    run_script();
+  endtask
+
   // Time base, pps and ins_mark
 
   task automatic pulse_ins_mark(output longint unsigned edge_count);
@@ -2002,6 +2144,8 @@ module tb_wabash_corr;
         test_host();
         if ($test$plusargs("commit_during_reload"))
           test_commit_during_reload();
+        if ($test$plusargs("back_to_back_commits"))
+          test_back_to_back_commits();
       end
       "commit_during_reload": begin
         void'($urandom(seed));
@@ -2009,6 +2153,7 @@ module tb_wabash_corr;
       end
       "time": begin
         test_time();
+        play_script();
       end
       "test_mode": begin
         void'($urandom(seed));
