@@ -308,14 +308,22 @@ held are listed after the table.
      - moderate
      - None in the RTL. The reload has the port first, as specified, and ``OVERRUN`` reports the
        dropped blocks.
-     - not covered by a bench run at eight lanes
+     - ``host`` with ``back_to_back_commits`` on both grades: commits every 2 us and then in every
+       transaction through the six passes of a block with 54 aided slots, each reload within
+       2N + 11 cycles, the passes 2,169 cycles longer at six lanes and 2,639 at eight, ``OVERRUN``
+       against the filling side and the passes' length, then a whole pass and a lone reload after
+       the commits stop. No block was dropped, because the boundaries move on in the few cycles
+       that each reload leaves free, so the drop itself is reached only by ``overrun``
    * - R4
      - A commit during a pass boundary can rewrite word 0 of a slot that has already loaded it, so
        that slot runs the pass on the old rate while the others take the new one.
      - moderate
      - None in the RTL. A slot takes the new rate at its first pass start after the reload wrote its
        word 0.
-     - not covered by a bench run that sweeps the commit over a boundary
+     - ``time`` with ``+script=commit_boundary`` on both grades: commits placed from the boundary
+       schedule among the lanes' word-0 loads, among their word-1 and word-2 loads, after them and
+       before them, with every slot's words 1 and 2 and sums checked against the old or new rate
+       that the model gives it
    * - R5
      - From the plan's figures, the south-east channel could not hold the accumulation unit and the
        late change.

@@ -780,10 +780,44 @@ Requests that meet
    * - Velocity commit during a reload
      - Kept one deep, ``COMMIT_OVERRUN`` set, a second reload follows. The kept commit's last rate
        word comes within 4N + 21 cycles (Commit during a reload).
+   * - Velocity commit during a pass boundary
+     - A lane that loaded its slot's word 0 before the reload started runs the pass on the old rate.
+       A lane whose load comes while the reload holds the port waits for it and runs on the new
+       rate. Lanes load word 0 farthest lane first, so a commit among those loads gives the first
+       lanes of the pass the old rate and the rest the new one. In the reload's first cycles, and
+       between its last writes, a load may take a cycle that the reload leaves free, possibly before
+       the slot's rate word is written, so there the order is free.
+   * - Commits in every SPI transaction while passes run
+     - The reloads follow one another, each within 2N + 11 cycles, ``COMMIT_OVERRUN`` is set, and
+       the pass boundaries wait for them. Up to 500,000 commits a second drop no block (Commit
+       rate). Once the commits stop, a pass takes 16,368 cycles again and a lone commit's reload
+       ends within 120 cycles.
    * - A block completes while the passes of the previous one are still running
      - The new block is dropped, ``OVERRUN`` is set and the running passes finish.
    * - Host write to ``CHAN_ENABLE`` during a block
      - Taken at the start of each pass, for that pass.
+
+Commit rate
+^^^^^^^^^^^
+
+Commits slow the passes only where a reload meets a pass boundary, because the lanes use ``u_ctx``
+only there. A reload of 54 aided slots holds the port for at most 2N + 11 = 119 cycles. A pass
+boundary takes at most 5 x ``LANES`` + 22 cycles and a few more with host slots, and the block's
+last store at most 10 x ``LANES`` + 5 (plan, Schedule), 85 cycles at eight lanes. With commits at
+least 2 us (212 cycles) apart, at most one reload meets each boundary, even one that the reload has
+already lengthened, so each of the block's seven boundaries grows by at most 119 cycles. Six passes
+and their boundaries take about 98,800 cycles at eight lanes, and the 833 cycles added leave them
+well inside the shortest block, 105,900 cycles. The chip therefore takes up to 500,000 commits a
+second with 54 aided slots and every running slot enabled, and drops no block.
+
+The testbench run ``host`` (``+back_to_back_commits``) measured this. With a commit every 2 us
+through the six passes of a block, the passes took 99,004 cycles from the block's completion to the
+bank swap at six lanes and 99,217 at eight, and no block was dropped. With a commit in every SPI
+transaction through the next block, about 990,000 a second, they took 2,169 cycles more at six
+lanes and 2,639 more at eight, and again no block was dropped: each reload leaves the port free for
+a few cycles while it reads ahead and between its last writes, and the boundaries move on in those
+cycles. Those free cycles are not part of this specification, so a host should not rely on more
+than 500,000 commits a second.
 
 Resets
 ------

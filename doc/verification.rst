@@ -7,8 +7,9 @@ only what the pins show: SPI reads of registers and memories, their status bytes
 and the timing of these. It never looks inside the design. Expected values come from the
 specification (``interface.rst``) and the reference model, ``model/wabash_model.py``.
 
-Six runs play scripts from ``tests/cases``, which ``python3 model/make_cases.py`` writes from the
-model. A script holds the host's commands placed in time against the front-end samples, and every
+Seven scripts in ``tests/cases`` are written from the model by ``python3 model/make_cases.py``.
+Six runs play their own script, and the ``time`` run plays ``commit_boundary`` after its own steps
+(``+script=NAME``, from the script's own ``rst_n``). A script holds the host's commands placed in time against the front-end samples, and every
 read carries the value that the model expects. The generator refuses a read whose value would
 depend on an order that the specification leaves free. The other runs build their traffic in the
 testbench and check it against rules of the specification, such as register reset values, memory
@@ -23,6 +24,15 @@ The runs are the bench plusargs of ``design.json``. Each ends with ``BENCH PASS`
 The ``overrun`` run came after that run, and its time is from the sign-off bench run of
 2026-12-23 (``signoff run signoff/wabash_corr.toml --only design,bench``), in which all twelve
 passed. ``make tb-run`` took 21.5 s for the twelve on the same day.
+
+The ``host`` and ``time`` runs later took on rows R3 and R4 of the grade's review. Their times
+below come from the run binaries of the sign-off bench runs of 2026-12-24 (``signoff run
+signoff/wabash_corr.toml --only lock,design,bench`` and the same for ``wabash_corr48``, all twelve
+runs passing on each grade), each run again alone on a machine with a load of about 3. At six
+lanes ``host`` took 1.7 s without ``+back_to_back_commits`` and 4.1 s with it, and ``time`` 1.5 s
+alone and 4.2 s with its script, so the two add about 5.0 s. At eight lanes the same pairs took
+2.2 and 4.5 s, and 1.9 and 4.4 s, which adds about 4.8 s. The sign-off runs themselves, on a busier
+machine, noted 52 s for all twelve runs at six lanes and 67 s at eight.
 
 .. list-table::
    :header-rows: 1
@@ -87,15 +97,23 @@ passed. ``make tb-run`` took 21.5 s for the twelve on the same day.
        first): ``COMMIT_OVERRUN`` in ``IRQ_STATUS`` and on ``irq``, the kept reload's last rate
        word within 4N + 21 cycles, found by reading it at 16 staggered times, and ``TIMING_MAX``
        within 2N + 11. The spacing of two cycles in the specification's example cannot be made
-       from the pins.
-     - 517
-     - 0.7 s
+       from the pins. Then (``+back_to_back_commits``) 54 aided slots and every running slot
+       enabled: a commit every 2 us through the six passes of a block, with no commit kept, no block
+       dropped and each reload within 2N + 11 cycles, then a commit in every SPI transaction
+       through the next block, with ``COMMIT_OVERRUN``, each reload within 2N + 11, the passes at
+       least 6 x 54 cycles longer (timed by the bank swap's ``irq``), and ``OVERRUN``, the filling
+       side and the passes' length in agreement. Once the commits stop, a pass of 16,368 cycles in
+       ``TIMING_MAX`` and a lone commit's reload within 120.
+     - 727
+     - 4.1 s
    * - ``time``
      - ``ins_mark`` stamps and their spacing, the rate of ``TIME_NOW``, ``pps`` at the largest
        allowed offset and its 10,600-cycle width, ``PPS_ENABLE``, and the core reset's length of
-       64 cycles (below).
-     - 37
-     - 1.0 s
+       64 cycles (below). Then the ``commit_boundary`` script (below): four commits across the
+       pass boundaries of one block of six passes, every slot's words 0 to 2 and sums against the
+       model.
+     - 335
+     - 4.2 s
    * - ``test_mode``
      - Test mode with ``scan_en`` low: the SPI port and the front end on ``clk`` at 40 ns, an ID
        read, a geometry write and read back, and samples captured on ``clk``.
@@ -109,6 +127,40 @@ passed. ``make tb-run`` took 21.5 s for the twelve on the same day.
        the blocks taken. Then five passes, which fit, so every block is taken and the banks swap.
      - 841
      - 2.0 s
+
+Commits against the pass boundaries
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ``commit_boundary`` script places four commits against the boundaries of one block in which
+all six passes run, with every running slot aided. Each commit lands, from the model's boundary
+schedule, among the lanes' word-0 loads of pass 1, among the word-1 and word-2 loads of pass 2,
+after the loads of pass 3 and before those of pass 4 (the reload straddles the start of the
+stores). For each lane the model decides whether its load of word 0 came before the reload's start
+(old rate) or waited for the reload (new rate), and a slot whose order the schedule leaves open is
+taken out of that commit's ``CHAN_AIDING``, so every slot has one expected rate in every pass. At six
+lanes the first commit leaves one lane of pass 1 on the old rate, four out of the aiding and one on
+the new rate, and at eight lanes two, four and two. Words 1 and 2 after the block, which advance by
+the rate of the pass, and the sums then show which rate each slot ran on.
+
+The schedule is in ``model/timeline.py`` (``BoundarySchedule``). Its cycle counts are those of the
+design's boundary sequence and reload, not of the specification: the block's completion two
+front-end edges after its last sample, the first load 5 cycles later, a pass every 16,368 +
+5 x ``LANES`` + 22 cycles (plan, Schedule), loads farthest lane first, the reload's start 5 cycles
+after the core edge that follows the commit's last SPI clock, its 8 cycles of read-ahead with up to
+two free cycles, and its rate writes. Each time is a window of the cycles that the clock phases
+leave open, and a reload that meets a boundary moves the later ones by up to its length. A change of
+that timing makes the run fail, not pass. A reload that meets only the last few words of a boundary
+delays the pass by a few cycles, because its free cycles take those words, so the schedule counts
+that delay from zero.
+
+The commits per second that the chip takes without dropping a block are derived in the
+specification (Commit rate) and measured by ``host`` with ``+back_to_back_commits``. The review
+expected commits in every transaction to hold each boundary until they stop (R3 of the grade's
+review). The run shows otherwise: each reload leaves the port free for a few cycles while it reads
+ahead and between its last writes, the boundaries move on in those cycles, and the passes took only
+2,169 cycles longer at six lanes and 2,639 at eight, so no block was dropped. That run therefore
+checks the rule that ties ``OVERRUN`` to a dropped block only where no block is dropped. The drop
+itself is reached by the ``overrun`` run.
 
 At the specified clock six passes (about 98,700 cycles) fit in a block of 106,000 cycles, so
 the overrun path needs a slower core clock. The ``overrun`` run gives its own ``+period_ns=11``
@@ -377,6 +429,11 @@ The lines and branches not reached are those of the released chip above. The six
 mutants are the released chip's survivors in the same places, renumbered, and the reasons given
 above for them hold at eight lanes. The ``resets`` run treats slots 48 to 63 as never running,
 which holds at eight lanes but not at nine or ten.
+
+The ``host`` run with ``+back_to_back_commits`` and the ``time`` run with ``commit_boundary`` pass
+on the grade's copy too (799 and 431 checks in the sign-off bench run of 2026-12-24, in which all
+twelve passed and the runs took 67 s on a busy machine). They add about 4.8 s to the grade's runs
+(above). Bench time below gives the runs' times with them.
 
 Bench time
 ----------
