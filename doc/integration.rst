@@ -1,9 +1,10 @@
 Wabash-CORR integration notes
 =============================
 
-Wabash-CORR correlates 2-bit GNSS front-end samples for up to 36 channels and hands the host
-coherent sums over a quad SPI port. It sits in a 48-lead QFN and runs from three asynchronous
-clocks: the core clock, the front end's sample clock and the host's SPI clock. The delivered chip
+Wabash-CORR correlates 2-bit GNSS front-end samples for up to 36 channels (48 in the eight-lane
+grade, described below) and hands the host coherent sums over a quad SPI port. It sits in a 48-lead
+QFN and runs from three asynchronous clocks: the core clock, the front end's sample clock and the
+host's SPI clock. The delivered chip
 is the frozen design with the late change applied as an ECO on its routed layout (Wabash-CORR
 interface specification, Saturation and overflow flags). The change adds no pin and leaves
 ``irq`` as it was, so the board sees the same chip. The host can tell the two apart by
@@ -233,6 +234,69 @@ ports and instances, the SPEF's nets and connections, the corner order of capaci
 delay table, each model's supply voltages against its corner's pad library, and the two SDC
 copies. Its last line is "Views check: the views match the layout", which run release-1.0.1
 printed for both databases.
+
+Eight-lane grade
+----------------
+
+The eight-lane grade ``wabash_corr48`` runs eight correlator lanes and serves 48 channel slots
+(0 to 47) in the same package, with the same leads, pad cells, registers and memory windows as the
+delivered chip, and it carries the late change. A board takes either grade without a change. The
+host tells them apart by ``ID`` bits 15:0, which read 0x0008 in the grade and 0x0006 in the
+delivered chip, and takes the number of running slots as six times that value. Slots 48 to 63 keep
+their registers and memory words in both grades but never run (Wabash-CORR interface specification,
+Grades). Note that ``CHAN_AIDING`` bits of slots that never run still cost the reload two cycles
+each, so the host leaves them 0.
+
+The figures below come from run grade48-closure-1 (runs/2026-12-24-grade48-closure.rst), a whole
+sign-off of the grade's routed database with the project's checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Delivered chip (release-1.0.1)
+     - Eight-lane grade (grade48-closure-1)
+   * - Die, bond pad pitch along a side
+     - 2,741 um square, 175 um
+     - 2,817 um square, about 181 um
+   * - Power on ``workload``, typical corner
+     - 33.3 mW
+     - 41.0 mW, of which 1.4 mW in the pad ring
+   * - Static drop, worst rail
+     - 0.167%
+     - 0.20% (2.42 mV)
+   * - ``clk`` insertion delay and skew from the pad pin, slow corner
+     - 2.041 ns, 0.522 ns
+     - 2.252 ns, 0.531 ns
+   * - Scan chains
+     - 2,354, 2,355, 2,394, 2,355 flops
+     - 4 chains of 2,777 flops
+
+The core draws 39.6 mW of the grade's figure from ``VDD``, 33.0 mA at 1.2 V, as sign-off's drop
+analysis reads it, and the pad ring the remaining 1.4 mW from ``IOVDD``. The ``workload`` run
+behind both power figures keeps every running slot busy, so the grade's figure covers two more
+lanes of work. The delivered chip's figure is from release 1.0.1, before that run gained the block
+that runs every slot (36.97 mW frozen and 37.29 mW delivered in run three-level-1).
+
+The insertion delay adds to the error of the time mark and of ``pps`` as in the delivered chip,
+0.21 ns more in the grade. ``ins_mark`` and ``pps`` keep their pads and leads.
+
+The leads, their signals, sides and pad cells are those of the delivered chip. The grade's Pad list
+and bond diagram (doc/pad_list_wabash_corr48.rst) is written by the same script from the grade's
+GDS, and the script's comparison with the delivered chip's list found all 48 leads equal and every
+bond pad centre moved with the larger die. Each bond pad keeps its distance from the die's edge,
+and the pads spread along each side. The package's die cavity must take a 2,817 um die.
+
+``make derivative-views`` writes the grade's views into ``build/wabash_corr48/views`` after its
+sign-off, with the files of the delivered chip named ``wabash_corr48`` (``wabash_corr48.lef``,
+``.v``, ``.sdc``, ``_shift.sdc``, and ``_slow``, ``_typ`` and ``_fast`` for the SPEF and the
+timing model). Its GDS is ``build/wabash_corr48/gds/wabash_corr48.gds``. ``make
+derivative-check-views`` holds the views to the grade's routed DEF as ``make check-views`` does
+for the delivered chip. The models have the same boundary arcs and the same omissions.
+
+The grade's open items are those of the delivered chip below, on the same ports and pads: its
+sign-off ends open on the capacitance of ``spi_io[3:0]`` alone, and its port drive check reports
+the SPI data outputs beyond their pad's tables.
 
 Open items
 ----------

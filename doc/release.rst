@@ -1,3 +1,67 @@
+Release 1.1
+===========
+
+Release 1.1 adds the eight-lane grade ``wabash_corr48`` beside release 1.0.1. The grade is the
+delivered function (the frozen RTL with the late change) at eight lanes, serving channel slots 0 to
+47 in the same package, with the same leads, pad cells, registers and memory windows. Its RTL is
+``derivative/rtl.patch`` on the frozen RTL with ``eco/rtl.patch``, frozen at commit ``6fbff4f``.
+The frozen chip and the ECO stay as release 1.0.1 built them, with the same routed DEFs.
+
+Release 1.1 is in preparation. Its code is the commit from which one clean ``make signoff`` run
+builds and judges all three levels, and this note will name that commit and run once the run is
+made. Until then the grade's figures come from run grade48-closure-1
+(``runs/2026-12-24-grade48-closure.rst``), which ended ``SIGNOFF OPEN`` on the ``spi_io`` row alone
+with the die area goal met.
+
+Changes since 1.0.1
+-------------------
+
+- The eight-lane grade, its limits (with the die area goal of its outline), its sign-off
+  configuration, its layout by the released chip's scripts, and ``make signoff`` judging all three
+  levels.
+- The testbench runs at the lane count of the design. The ``workload`` run keeps every running slot
+  busy, so the released chip's power on it rose from 33.3 to 37.29 mW (run three-level-1). The
+  ``host`` run commits in every SPI transaction while passes run (the grade's review, R3), and the
+  ``time`` run places commits across pass boundaries from the boundary schedule (R4). A shared wait
+  in the testbench cut the bench runs' simulation time by a fifth (six lanes) to a third (eight).
+- The specification gives the grades, the outcome of a commit during a pass boundary and of commits
+  in every SPI transaction, and the commit rate that drops no block (500,000 a second).
+- Equivalence of a routed netlist is proved over a bridge netlist, in two jobs.
+- The hand-off views name the shift SDC after the design, and the views check compares it. The pad
+  list takes its bond pads from the GDS.
+
+Deliverables of the grade
+-------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Deliverable
+     - Where
+     - Built by
+   * - GDS with pad ring, seal ring and fill
+     - ``build/wabash_corr48/gds/wabash_corr48.gds``
+     - ``make derivative-gds``
+   * - Abstract LEF, netlist, SDC for the ``func`` and ``shift`` modes
+     - ``build/wabash_corr48/views``
+     - ``make derivative-views`` (after the grade's sign-off)
+   * - Liberty timing model and SPEF for each corner
+     - ``build/wabash_corr48/views/wabash_corr48_{slow,typ,fast}.{lib,spef}``
+     - ``make derivative-views``, checked by ``make derivative-check-views``
+   * - Pad list and bond diagram
+     - ``doc/pad_list_wabash_corr48.rst``
+     - ``make derivative-pad-list``, compared with the released chip's list
+   * - Sources of the grade
+     - ``derivative/rtl.patch`` on ``rtl/`` with ``eco/rtl.patch``
+     - ``make derivative-src``
+
+Open items of release 1.1
+-------------------------
+
+The same two items stand open at all three levels, each in ``signoff/pending``: sign-off's
+capacitance item on ``spi_io[3:0]`` (``tool:``, with ``make port-drive`` standing in), and the SPI
+data pads driving beyond their output tables. They are described under release 1.0.1 below.
+
 Release 1.0.1
 =============
 

@@ -569,3 +569,14 @@ late change, which the bench needs for its checks and which were not shortened. 
 takes far longer than running it. Sign-off's bench check took 946 to 1,088 s here, nearly all in
 compiling one C++ file of 8.7 to 9.5 MB, which holds the run selection with every task inlined into
 it. This change does not touch that.
+
+The two cases for the grade's review findings R3 and R4 came after this measurement and lengthen
+the ``host`` and ``time`` runs. In the sign-off bench runs at ``f109fc9`` (2026-12-24, on a machine
+busy with a mutant run, a layout and the grade's scripts) the runs took 29.1 s at six lanes and
+44.6 s at eight, and sign-off noted "the runs took 45 s in all; over 40 s makes gatesim and mutants
+slow" for the grade. At eight lanes ``host`` took 4.38 s (1.25 s before the cases) and ``time``
+4.14 s (1.68 s), and the late change's ``accum`` and ``resets`` runs with their saturation scripts
+7.87 and 7.61 s. So the grade's bench is over the advised 40 s again, by the new cases. They were
+not shortened, because each needs its passes: R3 the passes of two blocks with commits running and
+a whole pass after them, R4 the four commits against the boundaries of several passes. This stays a
+note, which fails nothing.

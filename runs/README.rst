@@ -178,3 +178,14 @@ picture that ``make picture`` draws, committed with the first run records.
      - 0 after detailed routing
      - 0 router markers
      - as release-1.0.1 and grade48 pass 1 (same DEFs)
+   * - `grade48-closure-1 <2026-12-24-grade48-closure.rst>`_
+     - ``97f8c9a``, 8 lanes (scripts at ``f109fc9``)
+     - whole sign-off of the grade with its die area goal: ``SIGNOFF OPEN`` on the ``spi_io`` row
+       alone, 29 passed, goal met (7,935,489 um2); every project script passing with the new views
+       targets
+     - +0.438 (``shift``), +0.742 (``func``)
+     - 0
+     - +0.070
+     - 0 after detailed routing
+     - 0 router markers, 0 DRC markers
+     - 1,284,588
