@@ -289,6 +289,14 @@ the specification allows, so no pin-level test can catch them.
      - ``corr_lane.sv:51``, lane 0's clock enable stuck at 1
      - The same as mutant 5: the lane's clock runs in every cycle, which changes its power only.
 
+The mutant item ran again on 2026-12-24 at commit ``367b42b``, with the ``host`` run's
+``+back_to_back_commits`` and the ``commit_boundary`` script in the bench (``signoff run
+signoff/wabash_corr.toml -j 2 --only mutants``, 2,675 s). It drew the same mutants and gave the same
+figures: 26 of 30 caught with one proved equivalent, and 16 of 20 in control logic. The eight
+survivors are those in the table. Only mutant 93 lies in the boundary sequence that the new steps
+exercise, and its load base is equal to the true one whenever the port uses it, so no commit timing
+can show it.
+
 A white-box assertion would not be legitimate for any of these. Mutants 3, 15, 30, 93, 94 and
 102 change redundant logic whose behaviour the specification does not state, and mutants 5 and 106
 change only power. The testbench also must not reach inside the design.
