@@ -289,8 +289,9 @@ the specification allows, so no pin-level test can catch them.
      - ``corr_lane.sv:51``, lane 0's clock enable stuck at 1
      - The same as mutant 5: the lane's clock runs in every cycle, which changes its power only.
 
-The mutant item ran again on 2026-12-24 at commit ``367b42b``, with the ``host`` run's
-``+back_to_back_commits`` and the ``commit_boundary`` script in the bench (``signoff run
+The mutant item ran again on 2026-12-24 on the bench of commit ``c6cba31`` without the shared wait
+of ``371a8d9`` (which changes no run's output), with the ``host`` run's ``+back_to_back_commits``
+and the ``commit_boundary`` script in the bench (``signoff run
 signoff/wabash_corr.toml -j 2 --only mutants``, 2,675 s). It drew the same mutants and gave the same
 figures: 26 of 30 caught with one proved equivalent, and 16 of 20 in control logic. The eight
 survivors are those in the table. Only mutant 93 lies in the boundary sequence that the new steps
