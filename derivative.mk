@@ -133,6 +133,9 @@ derivative-checks: $(DERIVATIVE_STAMP)
 	$(DERIVATIVE_CHECK) strap-current || status=1; \
 	$(DERIVATIVE_CHECK) check-floorplan || status=1; \
 	$(MAKE) --no-print-directory derivative-equivalence-final || status=1; \
+	{ $(MAKE) --no-print-directory derivative-pad-list PAD_LIST_OUT=$(DERIVATIVE_DIR)/pad_list.rst \
+	  && cmp $(DERIVATIVE_PAD_LIST) $(DERIVATIVE_DIR)/pad_list.rst \
+	  && echo "Pad list: $(DERIVATIVE_PAD_LIST) equals the list written from the GDS"; } || status=1; \
 	echo "derivative-checks: status $$status"; \
 	exit $$status
 
@@ -158,6 +161,8 @@ derivative-check-views: derivative-gds
 	$(DERIVATIVE_CHECK) check-views
 
 # Pad list and bond diagram of the grade by the released chip's script, compared with the released list
+DERIVATIVE_PAD_LIST := doc/pad_list_$(DERIVATIVE).rst
+PAD_LIST_OUT ?= $(DERIVATIVE_PAD_LIST)
 derivative-pad-list: derivative-gds
 	python3 scripts/pad_list.py --def $(DERIVATIVE_PNR_DIR)/6_final.def --gds $(DERIVATIVE_GDS_DIR)/$(DERIVATIVE).gds \
-	  --out doc/pad_list_$(DERIVATIVE).rst --compare doc/pad_list.rst
+	  --out $(PAD_LIST_OUT) --compare doc/pad_list.rst
