@@ -588,4 +588,5 @@ slow" for the grade. At eight lanes ``host`` took 4.38 s (1.25 s before the case
 7.87 and 7.61 s. So the grade's bench is over the advised 40 s again, by the new cases. They were
 not shortened, because each needs its passes: R3 the passes of two blocks with commits running and
 a whole pass after them, R4 the four commits against the boundaries of several passes. This stays a
-note, which fails nothing.
+note, which fails nothing. In the CI run of ``5e436d9`` in a clean clone, sign-off noted 44 s for the
+grade's runs and 40 s for the late change's copy.
