@@ -11,8 +11,8 @@ interface specification, Saturation and overflow flags). The change adds no pin 
 ``ACC_STATUS`` bit 1, which reads 1 in the delivered chip.
 
 The pins and registers are specified in the Wabash-CORR interface specification. The figures
-below come from run release-1.0.1 (runs/2026-12-24-release-1.0.1.rst), a ``make signoff`` from a
-clean checkout that built and judged both databases. Where the board would see a difference, the
+below come from run release-1.1 (runs/2026-12-25-release-1.1.rst), a ``make signoff`` from a
+clean checkout of release 1.1 that built and judged both databases and the eight-lane grade. Where the board would see a difference, the
 frozen chip's figure stands beside the delivered chip's.
 
 Package and pads
@@ -33,8 +33,11 @@ the frozen routed layout, on which the ECO is built.
 
 The chip is timed at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and the
 pad libraries of those corners are characterized with the pad ring at 3.0, 3.3 and 3.6 V. The
-specification's static drop limit is 3% on each rail. Run release-1.0.1 found 0.167% on the
-delivered chip (0.166% frozen) and 33.3 mW on the workload at the typical corner (33.0 mW frozen).
+specification's static drop limit is 3% on each rail. Run release-1.1 found 0.183% on the
+delivered chip (0.177% frozen) and 37.3 mW on the workload at the typical corner (37.0 mW frozen),
+of which 1.1 mW in the pad ring. The core thus draws about 36.2 mW from ``VDD``, 30.2 mA at 1.2 V.
+Release 1.0.1 gave 33.3 mW on a workload run that left some running slots idle; the chip is the
+same.
 
 Every input uses ``sg13g2_IOPadIn``. ``pps``, ``irq`` and the scan outputs use
 ``sg13g2_IOPadOut16mA``, and the SPI data lines use ``sg13g2_IOPadInOut30mA``, the kit's strongest
@@ -105,7 +108,7 @@ missed. No duty cycle or jitter figure is specified beyond the uncertainty above
 
 The ``clk`` tree must reach every flop and SRAM clock pin within 3.5 ns of the ``clk`` pad at the
 slow corner, with at most 0.6 ns of skew, because the insertion delay adds directly to the error
-of the time mark and of ``pps``. On the delivered chip run release-1.0.1 measured 2.041 ns of
+of the time mark and of ``pps``. On the delivered chip run release-1.1 measured 2.041 ns of
 insertion and 0.522 ns of skew from the ``clk`` pad pin (``make clock-report``, extracted wires
 and derates), against 2.028 ns and 0.513 ns on the frozen chip. The late change's flops
 have leaf buffers of their own, which is why the two differ.
@@ -162,7 +165,7 @@ host must have released the lines by then.
    "``spi_cs_n`` high between transactions", "one ``spi_sclk`` period", ""
 
 At 25 MHz the 16 ns input budget leaves 4 ns before the sampling edge, and this is the chip's
-tightest path. In run release-1.0.1 the worst setup slack of the functional mode, +0.720 ns, ran
+tightest path. In run release-1.1 the worst setup slack of the functional mode, +0.720 ns, ran
 from ``spi_io[1]`` into the SPI slave's request address register, on both databases. Host data that settle later than 16 ns after
 the falling edge are outside the budget at 25 MHz.
 
@@ -232,7 +235,7 @@ the first open item does.
 ``make check-views`` holds the views against the routed DEF: pins and their directions, netlist
 ports and instances, the SPEF's nets and connections, the corner order of capacitance and of every
 delay table, each model's supply voltages against its corner's pad library, and the two SDC
-copies. Its last line is "Views check: the views match the layout", which run release-1.0.1
+copies. Its last line is "Views check: the views match the layout", which run release-1.1
 printed for both databases.
 
 Eight-lane grade
@@ -247,23 +250,24 @@ their registers and memory words in both grades but never run (Wabash-CORR inter
 Grades). Note that ``CHAN_AIDING`` bits of slots that never run still cost the reload two cycles
 each, so the host leaves them 0.
 
-The figures below come from run grade48-closure-1 (runs/2026-12-24-grade48-closure.rst), a whole
-sign-off of the grade's routed database with the project's checks.
+The figures below come from run release-1.1 (runs/2026-12-25-release-1.1.rst), which built the
+grade from a clean checkout beside the delivered chip and judged it with every sign-off check and
+the project's scripts.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Delivered chip (release-1.0.1)
-     - Eight-lane grade (grade48-closure-1)
+     - Delivered chip (release-1.1)
+     - Eight-lane grade (release-1.1)
    * - Die, bond pad pitch along a side
      - 2,741 um square, 175 um
      - 2,817 um square, about 181 um
    * - Power on ``workload``, typical corner
-     - 33.3 mW
+     - 37.3 mW, of which 1.1 mW in the pad ring
      - 41.0 mW, of which 1.4 mW in the pad ring
    * - Static drop, worst rail
-     - 0.167%
+     - 0.183% (2.19 mV)
      - 0.20% (2.42 mV)
    * - ``clk`` insertion delay and skew from the pad pin, slow corner
      - 2.041 ns, 0.522 ns
@@ -273,10 +277,9 @@ sign-off of the grade's routed database with the project's checks.
      - 4 chains of 2,777 flops
 
 The core draws 39.6 mW of the grade's figure from ``VDD``, 33.0 mA at 1.2 V, as sign-off's drop
-analysis reads it, and the pad ring the remaining 1.4 mW from ``IOVDD``. The ``workload`` run
-behind both power figures keeps every running slot busy, so the grade's figure covers two more
-lanes of work. The delivered chip's figure is from release 1.0.1, before that run gained the block
-that runs every slot (36.97 mW frozen and 37.29 mW delivered in run three-level-1).
+analysis reads it, and the pad ring the remaining 1.4 mW from ``IOVDD``; the delivered chip's core
+draws 36.2 mW, 30.2 mA. The ``workload`` run behind both power figures keeps every running slot
+busy, so the grade's figure covers two more lanes of work, 3.7 mW more.
 
 The insertion delay adds to the error of the time mark and of ``pps`` as in the delivered chip,
 0.21 ns more in the grade. ``ins_mark`` and ``pps`` keep their pads and leads.
@@ -301,7 +304,7 @@ the SPI data outputs beyond their pad's tables.
 Open items
 ----------
 
-In run release-1.0.1 sign-off ended open on both databases, and the design is not signed off.
+In run release-1.1 sign-off ended open on all three databases, and no level is signed off.
 Both open items stand in ``signoff/pending`` and concern the 10 pF on the SPI data lines.
 
 - Sign-off checks the capacitance on ``spi_io[3:0]`` against the Liberty limit of the cell that

@@ -7,11 +7,14 @@ delivered function (the frozen RTL with the late change) at eight lanes, serving
 ``derivative/rtl.patch`` on the frozen RTL with ``eco/rtl.patch``, frozen at commit ``6fbff4f``.
 The frozen chip and the ECO stay as release 1.0.1 built them, with the same routed DEFs.
 
-Release 1.1 is in preparation. Its code is the commit from which one clean ``make signoff`` run
-builds and judges all three levels, and this note will name that commit and run once the run is
-made. Until then the grade's figures come from run grade48-closure-1
-(``runs/2026-12-24-grade48-closure.rst``), which ended ``SIGNOFF OPEN`` on the ``spi_io`` row alone
-with the die area goal met.
+The code of release 1.1 is commit ``c325dfb``. Run release-1.1
+(``runs/2026-12-25-release-1.1.rst``) built the frozen chip, the ECO and the grade from a clean
+checkout of that commit with an empty ``build/`` and home folder, and judged all three with the
+sign-off command and the project's scripts: ``make -j 3 signoff SIGNOFF_FLAGS=--record`` ended with
+status 0 after 14,608 s, each level ``SIGNOFF OPEN`` on the electrical item alone (28, 29 and
+28 checks passed), and every project script passed on all three databases. The three routed
+DEFs equal those of run three-level-1, and the frozen chip's and the ECO's those of release 1.0.1.
+No level is signed off.
 
 Changes since 1.0.1
 -------------------
@@ -20,7 +23,7 @@ Changes since 1.0.1
   configuration, its layout by the released chip's scripts, and ``make signoff`` judging all three
   levels.
 - The testbench runs at the lane count of the design. The ``workload`` run keeps every running slot
-  busy, so the released chip's power on it rose from 33.3 to 37.29 mW (run three-level-1). The
+  busy, so the released chip's power on it rose from 33.3 to 37.29 mW (run release-1.1). The
   ``host`` run commits in every SPI transaction while passes run (the grade's review, R3), and the
   ``time`` run places commits across pass boundaries from the boundary schedule (R4). A shared wait
   in the testbench cut the bench runs' simulation time by a fifth (six lanes) to a third (eight).
@@ -60,7 +63,13 @@ Open items of release 1.1
 
 The same two items stand open at all three levels, each in ``signoff/pending``: sign-off's
 capacitance item on ``spi_io[3:0]`` (``tool:``, with ``make port-drive`` standing in), and the SPI
-data pads driving beyond their output tables. They are described under release 1.0.1 below.
+data pads driving beyond their output tables. They are described under release 1.0.1 below. The
+capacitance item was tried again with signoff 1.6d on the day of the run, and the configuration
+still takes no port (runs/2026-12-25-release-1.1.rst).
+
+A note that fails nothing: sign-off advises at most 40 s for the bench runs' simulation time. In
+run release-1.1 the grade's runs took 35.2 s, but in the CI run of ``5e436d9``, with four checks
+side by side, sign-off noted 44 s (doc/verification.rst, Bench time).
 
 Release 1.0.1
 =============

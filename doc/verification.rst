@@ -590,3 +590,8 @@ not shortened, because each needs its passes: R3 the passes of two blocks with c
 a whole pass after them, R4 the four commits against the boundaries of several passes. This stays a
 note, which fails nothing. In the CI run of ``5e436d9`` in a clean clone, sign-off noted 44 s for the
 grade's runs and 40 s for the late change's copy.
+
+In run release-1.1 (``runs/2026-12-25-release-1.1.rst``), a clean ``make signoff`` of ``c325dfb``
+in which each sign-off ran alone, the runs took 27.7 s for the frozen chip, 35.4 s for the late
+change and 35.2 s for the grade, and sign-off gave no note. The same bench thus stays under the
+advice on a quiet machine and goes over it when CI runs four checks side by side.

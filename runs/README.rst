@@ -189,3 +189,14 @@ picture that ``make picture`` draws, committed with the first run records.
      - 0 after detailed routing
      - 0 router markers, 0 DRC markers
      - 1,284,588
+   * - `release-1.1 <2026-12-25-release-1.1.rst>`_
+     - ``c325dfb``, 6 lanes and 8 lanes
+     - ``make signoff`` of the frozen chip, the ECO and the grade from a clean checkout of release
+       1.1: all three ``SIGNOFF OPEN`` on the ``spi_io`` rows alone (28, 29 and 28 passed), every
+       script passing, status 0 after 14,608 s
+     - +0.578 / +0.557 / +0.438 (``shift``)
+     - 0
+     - +0.052 / +0.051 / +0.070
+     - 0 after detailed routing
+     - 0 router markers, 0 DRC markers
+     - 1,090,950 / 1,097,645 / 1,284,588 (same DEFs as three-level-1)
