@@ -258,10 +258,10 @@ the bench, which gained the R3 and R4 cases and the shared wait since three-leve
 The ``spi_io`` retry
 --------------------
 
-In the run's first minutes, ``signoff run`` of a temporary copy of the frozen chip's configuration with one
-more ``[[timing.macro_pin]]`` entry, ``name = ["spi_io", "wabash_corr/spi_io[0]"]``, and
-``--only electrical`` on the frozen chip's routed database of the day before in the working
-folder (signoff 1.6d) ended after 198 s
-with "[[timing.macro_pin]] spi_io matches no macro or pad pin (INSTANCE/PIN)". The entry takes
-only instance pins, so the ``tool:`` rows stand, and the copy was deleted.
+In the run's first minutes, ``signoff run`` of a temporary copy of the frozen chip's
+configuration with one more ``[[timing.macro_pin]]`` entry, ``name = ["spi_io",
+"wabash_corr/spi_io[0]"]``, and ``--only electrical`` on the frozen chip's routed database of the
+day before in the working folder (signoff 1.6d) ended after 198 s with "[[timing.macro_pin]]
+spi_io matches no macro or pad pin (INSTANCE/PIN)". The entry takes only instance pins, so the
+``tool:`` rows stand, and the copy was deleted.
 
