@@ -68,8 +68,9 @@ capacitance item was tried again with signoff 1.6d on the day of the run, and th
 still takes no port (runs/2026-12-25-release-1.1.rst).
 
 A note that fails nothing: sign-off advises at most 40 s for the bench runs' simulation time. In
-run release-1.1 the grade's runs took 35.2 s, but in the CI run of ``5e436d9``, with four checks
-side by side, sign-off noted 44 s (doc/verification.rst, Bench time).
+run release-1.1 the grade's runs took 35.2 s and in the CI run of ``f01f8af`` 36.7 s, but in the CI
+run of ``5e436d9``, with the same bench, sign-off noted 44 s (doc/verification.rst, Bench time).
+The figure moves with the machine's load.
 
 Release 1.0.1
 =============

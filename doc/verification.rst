@@ -594,4 +594,6 @@ grade's runs and 40 s for the late change's copy.
 In run release-1.1 (``runs/2026-12-25-release-1.1.rst``), a clean ``make signoff`` of ``c325dfb``
 in which each sign-off ran alone, the runs took 27.7 s for the frozen chip, 35.4 s for the late
 change and 35.2 s for the grade, and sign-off gave no note. The same bench thus stays under the
-advice on a quiet machine and goes over it when CI runs four checks side by side.
+advice on a quiet machine and can go over it when CI runs four checks side by side. In the CI run
+of ``f01f8af`` (same bench, beside another sign-off) the runs took 26.8, 35.9 and 36.7 s, and
+sign-off gave no note.
