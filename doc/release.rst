@@ -14,7 +14,9 @@ sign-off command and the project's scripts: ``make -j 3 signoff SIGNOFF_FLAGS=--
 status 0 after 14,608 s, each level ``SIGNOFF OPEN`` on the electrical item alone (28, 29 and
 28 checks passed), and every project script passed on all three databases. The three routed
 DEFs equal those of run three-level-1, and the frozen chip's and the ECO's those of release 1.0.1.
-No level is signed off.
+``signoff run signoff/wabash_corr48.toml --release`` then failed on the open ``spi_io`` capacitance
+items alone (29 checks passed, the record item among them), as a release allows nothing open. No
+level is signed off.
 
 Changes since 1.0.1
 -------------------
@@ -68,8 +70,9 @@ capacitance item was tried again with signoff 1.6d on the day of the run, and th
 still takes no port (runs/2026-12-25-release-1.1.rst).
 
 A note that fails nothing: sign-off advises at most 40 s for the bench runs' simulation time. In
-run release-1.1 the grade's runs took 35.2 s and in the CI run of ``f01f8af`` 36.7 s, but in the CI
-run of ``5e436d9``, with the same bench, sign-off noted 44 s (doc/verification.rst, Bench time).
+run release-1.1 the grade's runs took 35.2 s and in the CI run of ``f01f8af`` 36.7 s, but in the
+grade's ``--release`` run sign-off noted 42 s, and in the CI run of ``5e436d9``, with the same
+bench, 44 s (doc/verification.rst, Bench time).
 The figure moves with the machine's load.
 
 Release 1.0.1

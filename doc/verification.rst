@@ -596,4 +596,6 @@ in which each sign-off ran alone, the runs took 27.7 s for the frozen chip, 35.4
 change and 35.2 s for the grade, and sign-off gave no note. The same bench thus stays under the
 advice on a quiet machine and can go over it when CI runs four checks side by side. In the CI run
 of ``f01f8af`` (same bench, beside another sign-off) the runs took 26.8, 35.9 and 36.7 s, and
-sign-off gave no note.
+sign-off gave no note. In the grade's ``--release`` run after run release-1.1, at twelve jobs, the
+grade's runs took 42.1 s and sign-off noted "the runs took 42 s in all; over 40 s makes gatesim and
+mutants slow".

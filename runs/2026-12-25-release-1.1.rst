@@ -265,3 +265,34 @@ day before in the working folder (signoff 1.6d) ended after 198 s with "[[timing
 spi_io matches no macro or pad pin (INSTANCE/PIN)". The entry takes only instance pins, so the
 ``tool:`` rows stand, and the copy was deleted.
 
+Release bars
+------------
+
+``signoff run signoff/wabash_corr48.toml --release -j 12`` on the same checkout, once, after the
+run above, with its own output folder. It started at 05:53 and ended at 07:08 with exit status 1
+after 4,504 s. From 05:56 to 06:23 it shared the machine with the CI run of ``f01f8af``.
+A release allows nothing open, so the ``tool:`` row of the ``spi_io`` capacitance items fails it:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 2834 s
+   FAIL  electrical   13 of 19 items passed, 2879 s
+           fail capacitance/func/slow_1p08V_125C: 8 pins over; worst spi_io[0] 1.039e+04 fF
+           (at most 2628) [open: tool: ...]   (and the same at typ, fast and in shift)
+   PASS  slack        39 of 39 items passed, 2884 s
+   PASS  lvs          24 of 24 items passed, 4348 s
+   PASS  mutants      2 of 2 items passed, 4395 s
+   PASS  drc          3 of 3 items passed, 4504 s
+   PASS  goals        3 of 3 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL wabash_corr48 (not signed off): 29 passed; failed: electrical; not applicable:
+     frozen, rebuilt, levels, faults
+
+The record item compared the run's figures with ``runs/signoff.csv`` and passed all 18; setup
+(+0.438 ns), hold (+0.070 ns), power (41.0 mW), drop (0.20%) and the die area (7,935,489 um2)
+equal the run above. Only the bench runs' time differs: 42.1 s here against 35.2 s above. The
+bench directory was made at 06:21 and the item ended at 06:40, after the CI run had ended, so its
+runs shared the machine with this run's own items at twelve jobs; the log does not say what slowed
+them. Sign-off noted "the runs took 42 s in all; over 40 s makes gatesim and mutants slow". The
+note fails nothing. So the grade, like the frozen chip and the ECO in release
+1.0.1, stands between its release bars and sign-off on the open ``tool:`` row alone.

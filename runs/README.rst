@@ -193,7 +193,8 @@ picture that ``make picture`` draws, committed with the first run records.
      - ``c325dfb``, 6 lanes and 8 lanes
      - ``make signoff`` of the frozen chip, the ECO and the grade from a clean checkout of release
        1.1: all three ``SIGNOFF OPEN`` on the ``spi_io`` rows alone (28, 29 and 28 passed), every
-       script passing, status 0 after 14,608 s
+       script passing, status 0 after 14,608 s; then the grade's ``--release``: ``SIGNOFF FAIL`` on
+       the ``spi_io`` items alone, 29 passed, record passed
      - +0.578 / +0.557 / +0.438 (``shift``)
      - 0
      - +0.052 / +0.051 / +0.070
