@@ -86,3 +86,16 @@ max = 120
 [[goal]]
 figure = "die_area_um2"
 max = 7935500
+
+# Power recovery: at least 10% below the 41.01 mW of release 1.1 on the same workload run at the
+# typical corner, with no more cell area than release 1.1's 1,284,588 um2
+[power]
+workload = "test=workload"
+
+[[goal]]
+figure = "power_mw"
+max = 36.9
+
+[[goal]]
+figure = "cell_area_um2"
+max = 1284600
