@@ -162,3 +162,4 @@ clean-pnr:
 
 include ci.mk eco.mk derivative.mk
 include tools/dft.mk
+include power.mk
