@@ -7,7 +7,7 @@ DERIVATIVE_DIR := build/$(DERIVATIVE)
 DERIVATIVE_SRC := $(DERIVATIVE_DIR)/src
 DERIVATIVE_NEW := $(DERIVATIVE_DIR)/src.new
 DERIVATIVE_STAMP := $(DERIVATIVE_DIR)/src.done
-DERIVATIVE_PATCHES := $(wildcard derivative/rtl.patch derivative/model.patch derivative/tb.patch)
+DERIVATIVE_PATCHES := $(wildcard derivative/rtl.patch derivative/power.patch derivative/model.patch derivative/tb.patch)
 DERIVATIVE_SYNTH_DIR := $(DERIVATIVE_DIR)/synth
 DERIVATIVE_NETLIST := $(DERIVATIVE_SYNTH_DIR)/$(DERIVATIVE).v
 
