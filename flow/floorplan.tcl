@@ -46,6 +46,17 @@ set pad_height 180
 set ring_space 42
 set core_width [expr {ceil($core_side / $site_width) * $site_width}]
 set core_height [expr {ceil($core_side / $row_height) * $row_height}]
+
+# A design whose outline is frozen gives it as CORE_OUTLINE (width and height in um), and keeps
+# its pads and SRAMs wherever its synthesized area goes
+if {[info exists ::env(CORE_OUTLINE)]} {
+  lassign $::env(CORE_OUTLINE) core_width core_height
+  foreach {size step} [list $core_width $site_width $core_height $row_height] {
+    if {abs($size / $step - round($size / $step)) > 1e-6} {
+      error "Floorplan: CORE_OUTLINE $::env(CORE_OUTLINE) is off the site grid"
+    }
+  }
+}
 set core_margin [expr {ceil(($io_offset + $pad_height + $ring_space) / $grid_step) * $grid_step}]
 set die_side [expr {int(ceil(2 * $core_margin + max($core_width, $core_height)))}]
 set core_box [list $core_margin $core_margin \

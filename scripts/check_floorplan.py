@@ -179,7 +179,7 @@ class Report:
             self.failures += 1
 
 
-def check_utilization(report, floorplan, placed, sizes, target):
+def check_utilization(report, floorplan, placed, sizes, target, outline):
     core = core_box(floorplan)
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     cells, macros = area_by_class(floorplan, sizes)
@@ -187,8 +187,17 @@ def check_utilization(report, floorplan, placed, sizes, target):
     report.info(f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, {core_area:.0f} um2 "
                 f"(die {floorplan['die'][2]:.0f} x {floorplan['die'][3]:.0f} um)")
     report.info(f"floorplan: cells {cells:.0f} um2, macros {macros:.0f} um2")
-    report.check(abs(start - target) <= 0.005,
-                 f"starting utilization {100 * start:.1f} % of the core, target {100 * target:.0f} %")
+    if outline:
+        # A frozen outline holds the core, so the logic may only fill it less
+        report.check(abs(core[2] - core[0] - outline[0]) <= 0.005 and abs(core[3] - core[1] - outline[1]) <= 0.005,
+                     f"core {core[2] - core[0]:.2f} x {core[3] - core[1]:.2f} um, frozen outline "
+                     f"{outline[0]:.2f} x {outline[1]:.2f} um")
+        report.check(start <= target + 0.005,
+                     f"starting utilization {100 * start:.1f} % of the frozen core, at most the "
+                     f"{100 * target:.0f} % it was sized for ({100 * (start - target):+.1f} points)")
+    else:
+        report.check(abs(start - target) <= 0.005,
+                     f"starting utilization {100 * start:.1f} % of the core, target {100 * target:.0f} %")
     cells, macros = area_by_class(placed, sizes)
     report.info(f"placed: cells {cells:.0f} um2, utilization {100 * (cells + macros) / core_area:.1f} % "
                 f"of the core")
@@ -437,6 +446,8 @@ def main():
     parser.add_argument("--rtl", default="rtl/wabash_corr.sv", help="top level, for the pad order")
     parser.add_argument("--flow", default="flow", help="folder of the flow's scripts")
     parser.add_argument("--top-layer", default="TopMetal1", help="highest signal layer")
+    parser.add_argument("--core-outline", nargs=2, type=float, metavar=("WIDTH", "HEIGHT"),
+                        help="frozen core in um, which the floorplan keeps instead of sizing it")
     arguments = parser.parse_args()
 
     kit = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.ref")
@@ -467,7 +478,7 @@ def main():
 
         report = Report()
         print(f"Floorplan check of {arguments.placed}")
-        check_utilization(report, floorplan, placed, sizes, target)
+        check_utilization(report, floorplan, placed, sizes, target, arguments.core_outline)
         boxes = check_macros(report, placed, sizes, plan, halo)
         check_channels(report, placed, sizes, boxes, halo)
         check_pads(report, placed, sizes, pads)
