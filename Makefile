@@ -146,7 +146,7 @@ $(PNR_DIR)/place.png: $(PNR_DIR)/3_place.odb scripts/layout_picture.tcl
 FLOORPLAN_RTL := rtl/wabash_corr.sv
 check-floorplan: $(PNR_DIR)/3_place.odb
 	python3 scripts/check_floorplan.py --floorplan $(PNR_DIR)/1_floorplan.def --placed $(PNR_DIR)/3_place.def \
-	  --rtl $(FLOORPLAN_RTL)
+	  --rtl $(FLOORPLAN_RTL) $(if $(CORE_OUTLINE),--core-outline $(CORE_OUTLINE))
 
 # The same check must fail on a placement with u_sb0 mirrored (pins north, not south).
 check-floorplan-bad: $(PNR_DIR)/3_place.odb

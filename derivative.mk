@@ -89,7 +89,20 @@ endif
 # its own folders. The stage scripts take the design's name from DESIGN_NAME.
 DERIVATIVE_PNR_DIR := $(DERIVATIVE_DIR)/pnr
 DERIVATIVE_GDS_DIR := $(DERIVATIVE_DIR)/gds
-DERIVATIVE_MAKE = DESIGN_NAME=$(DERIVATIVE) $(MAKE) --no-print-directory PNR_DIR=$(DERIVATIVE_PNR_DIR) \
+
+# The core of the grade's RTL freeze (53% of its synthesized area then), kept since, so that
+# its pads and SRAMs stay where they are while the logic shrinks
+DERIVATIVE_CORE_OUTLINE := 2090.40 2090.34
+
+# The gated branches end about 0.2 ns after the plain ones, so an SRAM may lead its read
+# registers by one and a half times the tree's aim at most
+DERIVATIVE_SRAM_MAX_LEAD := 0.12
+
+# Gated banks whose registers spread over more than this (um) get one gate copy for each part
+DERIVATIVE_GATE_SPLIT_SPAN := 700
+
+DERIVATIVE_MAKE = DESIGN_NAME=$(DERIVATIVE) CORE_OUTLINE="$(DERIVATIVE_CORE_OUTLINE)" SRAM_MAX_LEAD=$(DERIVATIVE_SRAM_MAX_LEAD) \
+  GATE_SPLIT_SPAN=$(DERIVATIVE_GATE_SPLIT_SPAN) $(MAKE) --no-print-directory PNR_DIR=$(DERIVATIVE_PNR_DIR) \
   GDS_DIR=$(DERIVATIVE_GDS_DIR) GDS_NAME=$(DERIVATIVE) SYNTH_DIR=$(DERIVATIVE_SYNTH_DIR) SYNTH_TOP=$(DERIVATIVE) \
   RTL_FILES="$(call DERIVATIVE_DESIGN_FIELD,files)"
 
@@ -133,6 +146,8 @@ derivative-checks: $(DERIVATIVE_STAMP)
 	$(DERIVATIVE_CHECK) strap-current || status=1; \
 	$(DERIVATIVE_CHECK) check-floorplan || status=1; \
 	$(MAKE) --no-print-directory derivative-equivalence-final || status=1; \
+	$(MAKE) --no-print-directory power-breakdown POWER_SPEF=$(DERIVATIVE_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
+	  || status=1; \
 	{ $(MAKE) --no-print-directory derivative-pad-list PAD_LIST_OUT=$(DERIVATIVE_DIR)/pad_list.rst \
 	  && cmp $(DERIVATIVE_PAD_LIST) $(DERIVATIVE_DIR)/pad_list.rst \
 	  && echo "Pad list: $(DERIVATIVE_PAD_LIST) equals the list written from the GDS"; } || status=1; \

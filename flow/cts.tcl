@@ -67,6 +67,14 @@ puts "Clock tree: [dict size $clock_nets] clock nets, none over 8 loads"
 set sram_lead 0.08
 set sram_reach 600.0
 
+# A design whose gated branches end late gives SRAM_MAX_LEAD (ns): an SRAM clocked further ahead
+# of its read registers than that gets buffers in front of its clock pin, since its lead counts
+# in full against the skew limit. Moving it to a later tree net slowed that net's registers.
+set sram_max_lead 1e30
+if {[info exists ::env(SRAM_MAX_LEAD)]} {
+  set sram_max_lead $::env(SRAM_MAX_LEAD)
+}
+
 proc driver_pin {net} {
   return [get_pins -quiet -of_objects $net -filter "direction==output"]
 }
@@ -146,6 +154,32 @@ foreach sram [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] {
     set first [expr {min($first, [arrival $register])}]
   }
   set before [arrival $clock_pin]
+  if {$before < $first - $sram_max_lead} {
+    # A buffer that would leave less than a quarter of the tree's aim of lead comes out again
+    set delays 0
+    while {[arrival $clock_pin] < $first - $sram_max_lead && $delays < 8} {
+      set feed [get_nets -of_objects $clock_pin]
+      set delay [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin -buffer_name sram_clock_delay \
+        -net_name sram_clock_delay]
+      estimate_parasitics -placement
+      if {[arrival $clock_pin] <= $first - $sram_lead / 4} {
+        incr delays
+        continue
+      }
+      set delay_inst [[ord::get_db_block] findInst [get_full_name $delay]]
+      set delay_net [[$delay_inst findITerm X] getNet]
+      set clock_iterm [[ord::get_db_block] findITerm [get_full_name $clock_pin]]
+      $clock_iterm disconnect
+      $clock_iterm connect [[ord::get_db_block] findNet [get_full_name $feed]]
+      odb::dbInst_destroy $delay_inst
+      odb::dbNet_destroy $delay_net
+      estimate_parasitics -placement
+      break
+    }
+    puts [format "Clock tree: %s clock %.3f ns, now %.3f ns behind %d buffers, first read register %.3f ns" \
+      [get_full_name $sram] $before [arrival $clock_pin] $delays $first]
+    continue
+  }
   if {$before < $first - 0.02} {
     puts [format "Clock tree: %s clock %.3f ns, first read register %.3f ns, leaf kept" \
       [get_full_name $sram] $before $first]
@@ -166,7 +200,12 @@ foreach sram [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] {
       continue
     }
     set ahead [expr {$wanted - [arrival [driver_pin $net]]}]
-    if {$ahead < -0.05 || $ahead > 0.25 || [llength [get_pins -of_objects $net -filter "direction==input"]] >= 8} {
+    set loads [get_pins -of_objects $net -filter "direction==input"]
+    if {$ahead < -0.05 || $ahead > 0.25 || [llength $loads] >= 8} {
+      continue
+    }
+    # Another SRAM's own leaf net stays its own
+    if {[llength [get_cells -quiet -of_objects $loads -filter "ref_name=~RM_IHPSG13_*"]] > 0} {
       continue
     }
     lassign [location [get_cells -of_objects [driver_pin $net]]] x y

@@ -160,6 +160,61 @@ foreach pin $srams {
   puts [format "  %-28s %6.3f   %6.3f %6.3f%s" [get_full_name $instance] $sram_arrival $first $last $verdict]
 }
 
+# Gated subtrees: every clock gate that this clock reaches, with the sinks behind it
+proc gated_sinks {output} {
+  set sinks {}
+  set frontier [list $output]
+  while {[llength $frontier] > 0} {
+    set next {}
+    foreach pin $frontier {
+      set net [get_nets -quiet -of_objects $pin]
+      if {$net eq ""} {
+        continue
+      }
+      foreach load [get_pins -of_objects $net -filter "direction==input"] {
+        set cell [get_cells -of_objects $load]
+        if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+          lappend next {*}[get_pins -of_objects $cell -filter "direction==output"]
+        } else {
+          lappend sinks [get_full_name $load]
+        }
+      }
+    }
+    set frontier $next
+  }
+  return $sinks
+}
+
+set gates [get_cells -quiet -hierarchical -filter "ref_name==sg13g2_slgcp_1"]
+set gated_total 0
+set gate_count 0
+puts "  gate                                                  clock   sinks (earliest, latest)"
+foreach gate $gates {
+  set clock_input [get_pins [get_full_name $gate]/CLK]
+  if {[get_full_name [get_property $clock_input clocks]] ne $clock_name} {
+    continue
+  }
+  set gate_arrival [expr {[get_property $clock_input arrival_max_rise] - $origin}]
+  set first 1e30
+  set last -1e30
+  set count 0
+  foreach sink [gated_sinks [get_pins [get_full_name $gate]/GCLK]] {
+    if {![info exists arrival_at($sink)]} {
+      fail "[get_full_name $gate] drives $sink, which is no register clock pin of $clock_name"
+    }
+    set first [expr {min($first, $arrival_at($sink))}]
+    set last [expr {max($last, $arrival_at($sink))}]
+    incr count
+  }
+  if {$count == 0} {
+    fail "[get_full_name $gate] drives no register"
+  }
+  incr gated_total $count
+  incr gate_count
+  puts [format "  %-52s %6.3f   %5d  %6.3f %6.3f" [get_full_name $gate] $gate_arrival $count $first $last]
+}
+puts [format "  %d gates clock %d of %d sinks" $gate_count $gated_total [llength $sinks]]
+
 puts [format "  insertion delay %.3f ns (limit %.1f), skew %.3f ns (limit %.1f)" \
   $latest $latency_limit $skew $skew_limit]
 set misses {}
