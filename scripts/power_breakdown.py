@@ -349,7 +349,8 @@ def activity(arguments):
     kit_files = [need_file(os.path.join(kit, path)) for path in KIT_MODELS]
     sources = design_sources(arguments.design)
     run = workload_run(sources, arguments.run)
-    folder = os.path.join(arguments.out, "sim")
+    # The run starts in this folder, so every path below is absolute
+    folder = os.path.abspath(os.path.join(arguments.out, "sim"))
     os.makedirs(folder, exist_ok=True)
 
     # Registers and clocks of the RTL, and the monitor that counts them
@@ -358,7 +359,7 @@ def activity(arguments):
     dut = bench_dut(sources)
     source, signals = monitor_source(sources, dut, banks, gates, srams, pads, clocks)
     digest = inputs_digest(sources, kit_files, run, source)
-    result = os.path.join(arguments.out, "activity.tsv")
+    result = os.path.abspath(os.path.join(arguments.out, "activity.tsv"))
     if os.path.isfile(result):
         with open(result) as stream:
             for line in stream:
@@ -681,7 +682,8 @@ def annotate(arguments):
         notes.append(f"nets without a driver, at the timer's default input activity: {len(undriven)}, "
                      + ", ".join(undriven[:4]) + (" ..." if len(undriven) > 4 else ""))
 
-    # Clock gates: the RTL's by name, and copies by their enable
+    # Clock gates: the RTL's by name, copies that the placement split by location by the name they
+    # keep (NAME_splitN), other copies by their enable
     gate_rate = {}
     gate_source = {}
     netlist_gates = sorted(instance for instance in instances
@@ -689,6 +691,10 @@ def annotate(arguments):
     for instance in netlist_gates:
         if instance in activity_data["gates"]:
             gate_source[instance] = instance
+    for instance in netlist_gates:
+        split = re.fullmatch(r"(.+)_split[0-9]+", instance)
+        if instance not in gate_source and split and split.group(1) in activity_data["gates"]:
+            gate_source[instance] = split.group(1)
     for instance in netlist_gates:
         if instance in gate_source:
             continue
