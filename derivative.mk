@@ -181,3 +181,7 @@ PAD_LIST_OUT ?= $(DERIVATIVE_PAD_LIST)
 derivative-pad-list: derivative-gds
 	python3 scripts/pad_list.py --def $(DERIVATIVE_PNR_DIR)/6_final.def --gds $(DERIVATIVE_GDS_DIR)/$(DERIVATIVE).gds \
 	  --out $(PAD_LIST_OUT) --compare doc/pad_list.rst
+
+# Small copy of the grade's GDS picture for the run records of release 1.2 (ImageMagick)
+runs/grade48_power_layout.png: $(DERIVATIVE_GDS_DIR)/$(DERIVATIVE).png
+	convert $< -resize 450x450 -colors 32 PNG8:$@
