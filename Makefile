@@ -53,7 +53,7 @@ $(PNR_DIR)/3_place.odb: $(PNR_DIR)/2_pdn.odb $(FUNC_SDC) flow/setup.tcl flow/pla
 $(PNR_DIR)/4_cts.odb: $(PNR_DIR)/3_place.odb $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/cts.tcl
 	$(call run_stage,cts,4_cts)
 
-$(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/route.tcl
+$(PNR_DIR)/5_route.odb: $(PNR_DIR)/4_cts.odb $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/route.tcl flow/sram_lead.tcl
 	$(call run_stage,route,5_route)
 
 $(PNR_DIR)/6_final.odb: $(PNR_DIR)/5_route.odb $(FUNC_SDC) $(SHIFT_SDC) flow/setup.tcl flow/final.tcl

@@ -95,14 +95,17 @@ DERIVATIVE_GDS_DIR := $(DERIVATIVE_DIR)/gds
 DERIVATIVE_CORE_OUTLINE := 2090.40 2090.34
 
 # The gated branches end about 0.2 ns after the plain ones, so an SRAM may lead its read
-# registers by one and a half times the tree's aim at most
-DERIVATIVE_SRAM_MAX_LEAD := 0.12
+# registers by one and a quarter times the tree's aim at most
+DERIVATIVE_SRAM_MAX_LEAD := 0.10
 
 # Gated banks whose registers spread over more than this (um) get one gate copy for each part
 DERIVATIVE_GATE_SPLIT_SPAN := 700
 
+# Slew and capacitance are repaired once more on the global routes
+DERIVATIVE_ROUTE_REPAIR_DESIGN := 1
+
 DERIVATIVE_MAKE = DESIGN_NAME=$(DERIVATIVE) CORE_OUTLINE="$(DERIVATIVE_CORE_OUTLINE)" SRAM_MAX_LEAD=$(DERIVATIVE_SRAM_MAX_LEAD) \
-  GATE_SPLIT_SPAN=$(DERIVATIVE_GATE_SPLIT_SPAN) $(MAKE) --no-print-directory PNR_DIR=$(DERIVATIVE_PNR_DIR) \
+  GATE_SPLIT_SPAN=$(DERIVATIVE_GATE_SPLIT_SPAN) ROUTE_REPAIR_DESIGN=$(DERIVATIVE_ROUTE_REPAIR_DESIGN) $(MAKE) --no-print-directory PNR_DIR=$(DERIVATIVE_PNR_DIR) \
   GDS_DIR=$(DERIVATIVE_GDS_DIR) GDS_NAME=$(DERIVATIVE) SYNTH_DIR=$(DERIVATIVE_SYNTH_DIR) SYNTH_TOP=$(DERIVATIVE) \
   RTL_FILES="$(call DERIVATIVE_DESIGN_FIELD,files)"
 

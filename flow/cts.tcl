@@ -155,14 +155,15 @@ foreach sram [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] {
   }
   set before [arrival $clock_pin]
   if {$before < $first - $sram_max_lead} {
-    # A buffer that would leave less than a quarter of the tree's aim of lead comes out again
+    # A buffer that would leave less than 5 ps of lead comes out again; once routed and extracted,
+    # the lead came out as large or larger
     set delays 0
     while {[arrival $clock_pin] < $first - $sram_max_lead && $delays < 8} {
       set feed [get_nets -of_objects $clock_pin]
       set delay [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin -buffer_name sram_clock_delay \
         -net_name sram_clock_delay]
       estimate_parasitics -placement
-      if {[arrival $clock_pin] <= $first - $sram_lead / 4} {
+      if {[arrival $clock_pin] <= $first - 0.005} {
         incr delays
         continue
       }
@@ -176,8 +177,27 @@ foreach sram [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] {
       estimate_parasitics -placement
       break
     }
-    puts [format "Clock tree: %s clock %.3f ns, now %.3f ns behind %d buffers, first read register %.3f ns" \
-      [get_full_name $sram] $before [arrival $clock_pin] $delays $first]
+
+    # Finer steps: the buffer that drives the SRAM one size smaller at a time
+    set downsized 0
+    while {[arrival $clock_pin] < $first - $sram_max_lead} {
+      set driver [get_cells -of_objects [driver_pin [get_nets -of_objects $clock_pin]]]
+      set size [get_property $driver ref_name]
+      set step [lsearch $clock_buffers $size]
+      if {$step <= 0} {
+        break
+      }
+      replace_cell $driver [lindex $clock_buffers [expr {$step - 1}]]
+      estimate_parasitics -placement
+      if {[arrival $clock_pin] > $first - 0.005} {
+        replace_cell $driver $size
+        estimate_parasitics -placement
+        break
+      }
+      incr downsized
+    }
+    puts [format "Clock tree: %s clock %.3f ns, now %.3f ns behind %d buffers, %d sizes down, first read register %.3f ns" \
+      [get_full_name $sram] $before [arrival $clock_pin] $delays $downsized $first]
     continue
   }
   if {$before < $first - 0.02} {

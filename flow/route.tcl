@@ -152,6 +152,11 @@ estimate_parasitics -global_routing
 report_slack "Routing, global"
 set cells_before [llength [get_cells *]]
 global_route -start_incremental
+# A design that gives ROUTE_REPAIR_DESIGN also repairs slew and capacitance here: in the gated
+# grade a few long data nets and an SRAM enable went over their limits only once routed.
+if {[info exists ::env(ROUTE_REPAIR_DESIGN)]} {
+  repair_design
+}
 repair_timing -setup
 repair_timing -hold -hold_margin 0.15
 detailed_placement
@@ -167,6 +172,11 @@ puts "Routing: global route and repair done after [expr {[clock seconds] - $stag
 detailed_route -output_drc $results/reports/route_drc.rpt \
   -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
 puts "Routing: detailed route done after [expr {[clock seconds] - $stage_start}] s"
+
+# SRAM clock lead on the extracted wires, for a design that gives SRAM_MAX_LEAD
+if {[info exists ::env(SRAM_MAX_LEAD)]} {
+  source [file dirname [info script]]/sram_lead.tcl
+}
 check_antennas
 
 puts "Routing: [expr {[clock seconds] - $stage_start}] s"

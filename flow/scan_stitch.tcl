@@ -13,6 +13,14 @@ foreach cell [all_registers -fall_clock [all_clocks] -edge_triggered -cells] {
   dict set falling [$block findInst [get_full_name $cell]] 1
 }
 
+# Flops of the two outside clocks, which no constraint relates to each other
+set outside_clock {}
+foreach clock {fe_clk spi_sclk} {
+  foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
+    dict set outside_clock [$block findInst [get_full_name $cell]] $clock
+  }
+}
+
 # The first stage of a synchronizer (the wrapper's register stage1) never ends a chain.
 proc is_first_sync_stage {inst} {
   set name [string map {\\ {}} [$inst getName]]
@@ -74,6 +82,24 @@ for {set chain 0} {$chain < $scan_chains} {incr chain} {
     }
   }
   set ordered [concat $leading $rest]
+
+  # A shift from an fe_clk flop straight into an spi_sclk flop, or back, would be an unbounded
+  # path between the two clocks in functional mode: the next clk flop of the chain goes between
+  # them, so both hops become crossings to and from clk, which the constraints bound.
+  for {set index 0} {$index < [llength $ordered] - 1} {incr index} {
+    set from [lindex $ordered $index]
+    set to [lindex $ordered [expr {$index + 1}]]
+    if {![dict exists $outside_clock $from] || ![dict exists $outside_clock $to] ||
+        [dict get $outside_clock $from] eq [dict get $outside_clock $to]} {
+      continue
+    }
+    for {set next [expr {$index + 2}]} {$next < [llength $ordered] && [dict exists $outside_clock [lindex $ordered $next]]} {incr next} {}
+    if {$next == [llength $ordered]} {
+      error "Scan: chain $chain has no clk flop to put between [$from getName] and [$to getName]"
+    }
+    set between [lindex $ordered $next]
+    set ordered [linsert [lreplace $ordered $next $next] [expr {$index + 1}] $between]
+  }
 
   # Last flop not a synchronizer's first stage
   set end [expr {[llength $ordered] - 1}]
