@@ -347,3 +347,65 @@ held are listed after the table.
 The widths and address maps hold 64 slots whatever the lane count, the accumulation unit keeps up
 with 24 dumps a pass, the clamp path does not change, and the chain hops get shorter. The clock
 tree and the static drop were left to the layout runs.
+
+Review of the grade's power recovery
+------------------------------------
+
+The power recovery of the grade adds clock gates to its RTL, so the plan's section on it had the
+same review before the first change, by a reader who had the requirements, the whole plan and the
+grade's RTL, build and run records. Each case was worked on the RTL as it stood.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A hold on the sample broadcast register while no lane advances keeps its valid at 0 from
+       reset and after each pass, so no lane advances again and every dump is zero, while
+       ``pass_cycles`` still reads 16,368. Keyed to the incoming valid it integrates the last
+       sample through the drain. Its input already holds between passes.
+     - serious
+     - Dropped: the broadcast register and its valid stay as they were, ungated.
+     - ``workload`` and ``accum`` on the gated grade, correlations checked against the model
+   * - P2
+     - A gate on the code generator's half-chip tick alone misses the word-2 load at pass start
+       and the clear at dump capture, so the first pass runs from G1 = G2 = 0 and the previous
+       slot's code state is stored into the next slot's word 2. The dump record moves on during
+       the next pass, not only at the boundary.
+     - serious
+     - Each gate's enable is the OR of every branch under which a register of its bank loads. The
+       lane's code gate opens on the word-2 load, the dump capture and the tick, and its dump gate
+       on capture and on every shift of the dump chain.
+     - every bench run on the RTL, the synthesized and the final netlist; the equivalence proof of
+       both netlists against the gated RTL; the gate table in the plan, each enable term traced
+       to its branch
+   * - P3
+     - A far one-cycle pulse (dump capture, store capture, dump take) registered near its gate
+       opens the gate a cycle after the multiplexers behind it have selected, so integrators never
+       reach a dump and stores are lost.
+     - serious
+     - Every pulse drives its gate through the enable's combinational OR, as the lane gate's
+       enable did. No enable is registered.
+     - ``context``, ``accum`` and ``workload``; gating setup and hold in sign-off's timing, both
+       modes, every corner
+   * - P4
+     - The floorplan sizes the core from the synthesized area at 53%, so removing the hold
+       multiplexers would shrink the core to about 2,059 um and move the SRAMs and the pads.
+     - serious
+     - The grade keeps its freeze core of 2,090.40 x 2,090.34 um by ``CORE_OUTLINE``, which only
+       the grade's make targets set; its starting utilization falls to 51.0%.
+     - the floorplan check (core equal to the frozen outline), the pad list compared from the
+       grade's GDS, the die-area goal, the released chip's and the ECO's DEF MD5s
+   * - P5
+     - One gate per lane strip assumed strips, but the grade is placed freely, and strips gave
+       1.386 ns of skew.
+     - moderate
+     - One gate per bank in each lane, placed freely among its flops, with the tree balanced
+       through the gates. An SRAM that leads its read registers by more than 0.16 ns gets buffers
+       in front of its clock pin, since its lead counts against the skew limit.
+     - ``make clock-report`` on the gated grade, with the gated subtrees listed

@@ -252,7 +252,8 @@ each, so the host leaves them 0.
 
 The figures below come from run release-1.1 (runs/2026-12-25-release-1.1.rst), which built the
 grade from a clean checkout beside the delivered chip and judged it with every sign-off check and
-the project's scripts.
+the project's scripts, and for the gated grade of release 1.2 from run grade48-power-1
+(runs/2026-12-25-grade48-power.rst), which built and judged the grade alone.
 
 .. list-table::
    :header-rows: 1
@@ -260,29 +261,36 @@ the project's scripts.
    * - Item
      - Delivered chip (release-1.1)
      - Eight-lane grade (release-1.1)
+     - Gated grade (grade48-power-1)
    * - Die, bond pad pitch along a side
      - 2,741 um square, 175 um
      - 2,817 um square, about 181 um
+     - the same as release 1.1
    * - Power on ``workload``, typical corner
      - 37.3 mW, of which 1.1 mW in the pad ring
      - 41.0 mW, of which 1.4 mW in the pad ring
+     - 14.1 mW, of which 1.4 mW in the pad ring
    * - Static drop, worst rail
      - 0.183% (2.19 mV)
      - 0.20% (2.42 mV)
+     - 0.08% (0.95 mV)
    * - ``clk`` insertion delay and skew from the pad pin, slow corner
      - 2.041 ns, 0.522 ns
      - 2.252 ns, 0.531 ns
+     - 2.451 ns, 0.574 ns
    * - Scan chains
      - 2,354, 2,355, 2,394, 2,355 flops
      - 4 chains of 2,777 flops
+     - 4 chains of 2,777 flops
 
-The core draws 39.6 mW of the grade's figure from ``VDD``, 33.0 mA at 1.2 V, as sign-off's drop
-analysis reads it, and the pad ring the remaining 1.4 mW from ``IOVDD``; the delivered chip's core
-draws 36.2 mW, 30.2 mA. The ``workload`` run behind both power figures keeps every running slot
-busy, so the grade's figure covers two more lanes of work, 3.7 mW more.
+The gated grade's core draws 12.7 mW from ``VDD``, 10.6 mA at 1.2 V, as sign-off's power
+analysis reads it, and the pad ring the remaining 1.4 mW from ``IOVDD``. Release 1.1's grade drew
+39.6 mW, 33.0 mA, and the delivered chip's core draws 36.2 mW, 30.2 mA. The ``workload`` run
+behind all three figures keeps every running slot busy. The supply pads and the grid are those of
+release 1.1, so they carry the lower current with more margin.
 
 The insertion delay adds to the error of the time mark and of ``pps`` as in the delivered chip,
-0.21 ns more in the grade. ``ins_mark`` and ``pps`` keep their pads and leads.
+0.21 ns more in release 1.1's grade and 0.41 ns more in the gated grade (2.451 ns). ``ins_mark`` and ``pps`` keep their pads and leads.
 
 The leads, their signals, sides and pad cells are those of the delivered chip. The grade's Pad list
 and bond diagram (doc/pad_list_wabash_corr48.rst) is written by the same script from the grade's

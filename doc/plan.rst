@@ -399,5 +399,463 @@ The grade's RTL is frozen at commit ``6fbff4f``: the frozen RTL with ``eco/rtl.p
 ``derivative/rtl.patch``. Its first full pass reached GDS with every stage clean and its timing,
 clock, IR and scan targets met (runs/2026-12-24-grade48-pass1.rst), and no placed path called for
 a change of its own. A later RTL change of the grade needs a reason from a report, a review or a
-failing test, and goes into ``derivative/`` as a patch.
+failing test, and goes into ``derivative/`` as a patch. The clock gates of release 1.2 are such a
+patch (``derivative/power.patch``), made for the power breakdown below.
+
+Power recovery
+~~~~~~~~~~~~~~
+
+Release 1.1 left the grade at 41.01 mW on the ``workload`` run at the typical corner. Release 1.2
+cuts that by clock gates on the register banks that take a new value rarely, with the same
+function, testbench, outline, pads and SRAM placement. ``make power-breakdown`` gives the figures
+below: it simulates the locked bench's ``workload`` run on the RTL with counters on every register,
+gate, SRAM and pad, annotates the layout with that activity and reports power by group, by unit and
+by register bank in OpenROAD's timer. On release 1.1's routed grade with sign-off's extraction it
+reads 41.83 mW against sign-off's 41.01 mW for the same DEF (+2.0%, mostly in the combinational
+logic, whose activity the timer propagates instead of simulating), and on the gated grade of run
+grade48-power-1 15.20 mW against sign-off's 14.14 mW (+7.5%). Sign-off simulates the routed
+netlist, so it sees each gate copy and tree buffer switch as it does; the breakdown gives every
+copy its RTL gate's rate, and the larger gap lies in the clock tree's row.
+
+.. list-table:: Power on ``workload``, typical corner, by ``make power-breakdown`` on sign-off's extraction (mW)
+   :header-rows: 1
+
+   * - Group
+     - Release 1.1, routed
+     - Release 1.2, routed
+   * - Clock tree buffers, gates and their nets
+     - 12.25
+     - 5.14
+   * - Register clock pins
+     - 24.78
+     - 5.41
+   * - Registers, data and outputs
+     - 1.46
+     - 1.99
+   * - Combinational logic
+     - 1.19
+     - 1.24
+   * - SRAMs
+     - 0.74
+     - 0.02
+   * - Pads
+     - 1.40
+     - 1.40
+   * - Leakage
+     - 0.02
+     - 0.02
+   * - Total (sign-off's figure)
+     - 41.83 (41.01, release-1.1)
+     - 15.20 (14.14, grade48-power-1)
+
+.. list-table:: The same by unit (mW), the clock tree apart
+   :header-rows: 1
+
+   * - Unit
+     - Release 1.1
+     - Release 1.2
+   * - Each lane
+     - 1.22 to 1.25
+     - 0.61 to 0.63
+   * - Host interface and SPI slave
+     - 5.45
+     - 0.33
+   * - Accumulation unit with its three SRAMs
+     - 5.07
+     - 0.18
+   * - Context port with ``u_ctx``
+     - 2.36
+     - 0.48
+   * - Sample buffer, front-end capture and both sides
+     - 2.21
+     - 1.23
+   * - Projection unit
+     - 2.00
+     - 0.60
+   * - Time base and block sequencer
+     - 0.96
+     - 0.96
+   * - Pad ring
+     - 1.40
+     - 1.40
+   * - Clock tree cells
+     - 12.22
+     - 4.83
+
+Almost all of release 1.1's power was the clock: the clock pins of registers that were clocked in
+every cycle and the tree that drove them, 37 of 41.8 mW. The lanes were already gated whole (open
+28.5% of the workload's cycles, while they run a pass), so each took about 1.2 mW, and the 25 mW
+outside them sat in the host interface, the accumulation unit, the context port, the sample
+buffer and the projection unit, whose registers took a new value in well under 1% of the cycles:
+the host's registers on SPI traffic, the accumulation unit during the ten cycles of each dump, the
+projection unit during the reload. The combinational logic and the SRAMs together took under 2 mW,
+so the enables of the SRAMs were corrected but saved little.
+
+After the change the clock still takes two thirds of the grade's 15.2 mW, but now in registers
+that update nearly every cycle: the lanes' phase accumulators, integrators and pipeline stages
+while a pass runs (0.6 mW a lane), the sample buffer's shift register and read registers (1.2 mW),
+the time base's and the sequencer's counters (1.0 mW), and the ungated part of the tree that
+reaches them and the gates (4.8 mW). The pad ring keeps its 1.4 mW.
+
+Gates
+^^^^^
+
+Each bank of eight bits or more that loads in under half of the cycles got a gate from the
+``clock_gate`` wrapper, with ``scan_en`` on its test enable. The enable is the OR of every branch
+of the bank's ``always_ff`` under which one of its registers loads, so the gate opens whenever the
+old multiplexers could have chosen a new value. Inside the gated block the outer condition that
+the enable covers is gone, so a bank that loads under one condition assigns without one and a
+priority chain loses its last hold leg. Registers whose own condition is narrower than the gate's
+keep it. A pulse from another unit (dump capture, store capture and shift, dump take, pass and
+reload done) drives its gate through that OR directly and is never registered, because the
+multiplexers left behind the gate select in the cycle of the pulse. Registers that change almost
+every cycle stay on the ungated clock: the sample broadcast register and its valid (which a hold
+would stop), the phase accumulators, the integrators, the time base and the sequencer's counters.
+
+The table lists every gate with its bank, the branches that its enable covers and how often it
+opened in the ``workload`` run (460,739 cycles), and the saving in its registers: their power in
+release 1.1 less their power in run grade48-power-1, from the breakdown (the tree below each gate
+saves more, in the clock tree's row; a lane row counts all eight lanes). The lane's own gate (``u_clock_gate``) is the
+release 1.1 gate, unchanged, and the lane's new gates take ``busy`` wherever a held register of
+the lane gate could otherwise open them: that gate stops ``tick_b`` and ``valid_c`` while the lane
+is idle, so a held tick must not move the code state.
+
+.. list-table:: Clock gates of the grade (every lane has the six lane gates)
+   :header-rows: 1
+   :widths: 20 24 6 30 10 10
+
+   * - Gate
+     - Bank
+     - Bits
+     - Enable, each term with the branch it covers
+     - Open
+     - Saving (mW)
+
+   * - lane ``u_clock_gate``
+     - the lane's other registers
+     - 212
+     - ``active``, ``dump_capture``, ``dump_shift``, ``load_mode``, ``store_capture``,
+       ``store_shift`` (release 1.1)
+     - 28.5%
+     - release 1.1's gate
+
+   * - lane ``u_rate_gate``
+     - ``carrier_rate``, ``code_rate``
+     - 64
+     - word-0 load (``load_hit`` and word 0)
+     - 0.002%
+     - 0.54
+
+   * - lane ``u_code_gate``
+     - ``g1``, ``g2``, ``chip``, ``ms``, ``bit_epoch``, taps, ``half_chip``, code bits, ``ms_start``,
+       ``epoch_a``, ``epochs``
+     - 73
+     - word-2 load; ``dump_capture`` (clear of ``epochs``); ``tick_b`` and ``busy`` (half-chip tick)
+     - 3.6%
+     - 0.55
+
+   * - lane ``u_part_a_gate``
+     - ``part_a`` (six integrators)
+     - 120
+     - ``dump_capture`` (clear); ``valid_c``, ``split_c`` and ``busy`` (copy at the first epoch)
+     - 0.003%
+     - 0.59
+
+   * - lane ``u_chain_gate``
+     - ``chain_valid``, ``chain_lane``, ``chain_word``, ``chain_data``
+     - 71
+     - ``store_capture``; ``store_shift``; ``load_mode``
+     - 0.08%
+     - 0.67
+
+   * - lane ``u_dump_gate``
+     - ``dump_valid``, ``dump_record``
+     - 272
+     - ``dump_capture``; ``dump_shift``
+     - 0.016%
+     - 2.82
+
+   * - host ``gen_write_entry[0..3].u_gate``
+     - one write queue entry each (address and data)
+     - 88 each
+     - ``write_push`` with ``write_tail`` at the entry
+     - 0.05% each
+     - 1.44
+
+   * - host ``gen_read_entry[0..2].u_gate``
+     - one read queue entry each
+     - 64 each
+     - ``read_push`` with ``read_tail`` at the entry
+     - 0.07 to 0.08%
+     - 0.78
+
+   * - host ``u_response_gate``
+     - ``response_toggle``, ``response_tag``, ``response_data``
+     - 66
+     - ``read_pop``
+     - 0.20%
+     - 0.27
+
+   * - host ``u_fetch_gate``
+     - ``read_tag``, ``fetch_address``
+     - 25
+     - request that starts a read burst; ``pick_read`` (next address)
+     - 0.24%
+     - 0.11
+
+   * - host ``u_access_gate``
+     - ``host_write``, ``host_address``, ``local_register``
+     - 26
+     - ``pick``
+     - 0.42%
+     - 0.11
+
+   * - host ``u_write_data_gate``
+     - ``host_write_data``
+     - 64
+     - ``pick_write``
+     - 0.19%
+     - 0.25
+
+   * - host ``u_chan_enable_gate``, ``u_chan_aiding_gate``, ``u_vel_xy_gate``,
+       ``u_vel_z_drift_gate``, ``u_rate_base_gate``, ``u_rate_scale_gate``, ``u_pps_time_gate``
+     - ``CHAN_ENABLE``, ``CHAN_AIDING``, ``VEL_XY``, ``VEL_Z_DRIFT``, ``RATE_BASE``,
+       ``RATE_SCALE``, ``PPS_TIME``
+     - 64, 64, 48, 56, 64, 48, 49
+     - ``local_write`` at the register's own index
+     - at most 3 cycles
+     - 1.66
+
+   * - host ``u_pass_hold_gate``, ``u_reload_hold_gate``
+     - ``pass_cycles_hold``, ``reload_cycles_hold``
+     - 32 each
+     - ``pass_done``; ``reload_done``
+     - at most 8 cycles
+     - 0.28
+
+   * - host ``u_pass_max_gate``, ``u_reload_max_gate``
+     - ``pass_max``, ``reload_max``
+     - 32 each
+     - new figure above the maximum or with a clear; ``timing_clear`` (clear)
+     - at most 7 cycles
+     - 0.28
+
+   * - accumulation ``u_dump_gate``
+     - ``channel``, ``ms_start``, parts A and B
+     - 251
+     - ``dump_take``
+     - 0.014%
+     - 0.94
+
+   * - accumulation ``u_prompt_gate``
+     - ``was_valid``, ``raw_prompt_i``, ``raw_prompt_q``
+     - 43
+     - step 1
+     - 0.014%
+     - 0.16
+
+   * - accumulation ``u_sum_gate``
+     - ``sum_i``, ``sum_q``
+     - 132
+     - step 4
+     - 0.014%
+     - 0.53
+
+   * - accumulation ``u_acc_word_gate``, ``u_hist_word_gate``, ``u_pred_word_gate``
+     - ``acc_word``, ``hist_word``, ``pred_word``
+     - 64 each
+     - ``acc_capture``; ``hist_capture``; ``pred_capture``
+     - 0.06%, 0.08%, 0.014%
+     - 0.75
+
+   * - accumulation ``u_acc_port_gate``
+     - ``acc_write``, ``acc_address``
+     - 10
+     - ``take_host``; read steps 2 to 4; write steps 5 to 7
+     - 0.37%
+     - 0.04
+
+   * - accumulation ``u_acc_data_gate``
+     - ``acc_write_data``, clamp bits
+     - 68
+     - ``take_host``; write steps 5 to 7
+     - 0.33%
+     - 0.27
+
+   * - accumulation ``u_hist_port_gate``
+     - ``hist_write``, ``hist_address``, ``hist_write_data``, ``hist_lanes``
+     - 78
+     - ``take_host``; step 2 of a dump
+     - 0.30%
+     - 0.30
+
+   * - accumulation ``u_pred_port_gate``, ``u_pred_data_gate``
+     - ``pred_write``, ``pred_address``; ``pred_write_data``
+     - 11; 64
+     - ``take_host``, ``take_dump``, ``dump_take``; ``take_host``
+     - 0.31%; 0.29%
+     - 0.32
+
+   * - accumulation ``u_block_count_gate``
+     - ``block_count``
+     - 16
+     - ``swap`` (clear); ``take_block`` (count)
+     - 4 cycles
+     - 0.07
+
+   * - accumulation ``u_interval_gate``
+     - ``live_bank``, ``intervals_completed``, ``finished_valid``
+     - 97
+     - ``swap``
+     - 3 cycles
+     - 0.42
+
+   * - accumulation ``u_working_valid_gate``
+     - ``working_valid``
+     - 64
+     - ``swap`` (clear); last step of a dump (set)
+     - 0.015%
+     - 0.27
+
+   * - accumulation ``u_config_gate``
+     - ``interval_blocks``, ``hist_shift``
+     - 20
+     - host write of ``ACC_CONFIG``
+     - 2 cycles
+     - 0.09
+
+   * - accumulation ``u_overflow_gate``
+     - ``overflow_flags``
+     - 48
+     - ``overflow_set``; ``overflow_clear`` (bits keep their own conditions)
+     - none in ``workload``
+     - 0.22
+
+   * - accumulation ``u_read_data_gate``
+     - ``accu_read_data``
+     - 64
+     - ``host_read_register``; ``host_read_memory[2]``
+     - 0.14%
+     - 0.28
+
+   * - context port ``u_address_gate``
+     - ``sram_write``, ``sram_address``
+     - 9
+     - host, projection, store and load grants
+     - 0.23%
+     - 0.03
+
+   * - context port ``u_write_data_gate``
+     - ``sram_write_data``, ``sram_write_mask``
+     - 128
+     - host, projection and store grants
+     - 0.19%
+     - 0.54
+
+   * - context port ``u_mask_gate``
+     - ``mask_phase``, ``mask_code``
+     - 128
+     - host write (set); load grant (clear); bits keep their own conditions
+     - 0.09%
+     - 0.50
+
+   * - context port ``u_buffer_gate``
+     - store buffer, two entries
+     - 146
+     - ``buffer_pop``; ``buffer_push``
+     - 0.03%
+     - 0.66
+
+   * - context port ``u_boundary_gate``
+     - ``store_base``, ``load_base``, ``load_set``, ``load_pending``
+     - 21
+     - idle with ``boundary_start``
+     - 10 cycles
+     - 0.08
+
+   * - projection ``u_velocity_gate``
+     - committed velocity and drift
+     - 104
+     - ``start``
+     - 4 cycles
+     - 0.44
+
+   * - projection ``u_cycle_count_gate``, ``u_reload_length_gate``
+     - ``cycle_count``; ``reload_length``
+     - 8; 8
+     - ``start``, count while busy; ``start_empty``, ``last_write_granted``
+     - 0.06%; 4 cycles
+     - 0.06
+
+   * - projection ``u_request_gate``, ``u_read_mask_gate``
+     - ``proj_write``, ``proj_address``; ``read_mask``
+     - 9; 64
+     - ``do_write``, ``do_read``; ``do_read``, ``start``
+     - 0.05%; 0.03%
+     - 0.33
+
+   * - projection ``u_waiting_gate``, ``u_speed_gate``, ``u_write_data_gate``
+     - ``waiting_word``, ``waiting_slot``; ``speed``; ``proj_write_data``
+     - 70; 33; 64
+     - ``proj_read_valid``; ``high_valid``; ``code_valid``
+     - 0.03% each
+     - 0.60
+
+   * - sample buffer ``u_fill_gate``
+     - ``write_address``, ``in_block``
+     - 11
+     - ``fe_write``
+     - 0.97%
+     - 0.04
+
+   * - sample buffer ``u_read_word_gate``
+     - ``read_word``
+     - 10
+     - ``stream_start``; every sixteenth cycle of a stream
+     - 1.8%
+     - 0.04
+
+   * - sample buffer ``u_sb0_port_gate``, ``u_sb1_port_gate``
+     - each side's write, address and data registers
+     - 75 each
+     - the side's stream or fill access; a host access to that side
+     - 1.9%; 0.9%
+     - 0.26; 0.26
+
+Clock tree and scan
+^^^^^^^^^^^^^^^^^^^
+
+The grade is placed freely, so a bank's registers may spread across much of the core (a lane's
+dump record over about 1.4 mm). After global placement, a gate whose registers spread over more
+than 700 um in either direction is copied, one copy for each 700 um square that holds at least
+eight of them, and each copy sits among its own registers; squares with fewer join the nearest
+larger one. This split 28 gates into 55 more copies, so the design has 159 gate cells, and each
+gated subtree stays local. The copies are made before repair, so that their enable and ``scan_en``
+nets get buffered like any other. The tree builder then balances the gated subtrees against the
+ungated branches and the SRAMs. The gated branches end about 0.2 ns after the plain ones, and the
+SRAMs, which the tree clocks ahead of their read registers on purpose, then set the skew. So an
+SRAM that leads its read registers by more than 0.10 ns gets a buffer ahead of its clock pin after
+the tree is built, as long as 5 ps of lead remain, and once more after detailed routing on the
+extracted wires, where one buffer (about 0.13 ns) must leave 20 ps; the changed nets are then
+routed again. The stitch also keeps a scan shift from going straight between an ``fe_clk`` and an
+``spi_sclk`` flop, since no constraint relates those two clocks, and the route stage repairs slew
+once more on the global routes. These settings (``GATE_SPLIT_SPAN``, ``SRAM_MAX_LEAD`` and
+``ROUTE_REPAIR_DESIGN``) are the grade's own, and the stitch change moves nothing in the frozen
+chip, so the frozen chip and the ECO build as before.
+
+Every gate takes ``scan_en`` on its test enable, so shift mode clocks every flop, and the four
+chains of 2,777 flops are stitched by placement as before, the inverted-clock SPI flops first.
+
+Outline
+^^^^^^^
+
+The floorplan script sizes the core from the synthesized area at 53%, which would have shrunk
+the core and moved the SRAMs and the pads with it. The grade gives its frozen core as
+``CORE_OUTLINE`` (2,090.40 x 2,090.34 um, die 2,817 um), and the floorplan check holds the core to
+it. With the hold multiplexers gone, the cells take 1,043,489 um2 with scan flops at the start
+(release 1.1: 1,130,576), so the utilization is 51.0% at the start, 52.9% placed and 55.0% routed,
+against 53.0%, 55.1% and 56.5% in release 1.1. Sign-off counts 49,953 synthesized cells (release 1.1: 61,792),
+and the routed cells take 1,219,582 um2 against the goal of 1,284,600 um2 (run grade48-power-1).
+The tree and the hold repair behind the gates cost cells of their own: 2,009 hold buffers at the
+tree and 3,930 cells of repair on the global routes, against 1,147 and 1,717 in release 1.1.
 

@@ -1,3 +1,82 @@
+Release 1.2 (in progress)
+=========================
+
+Release 1.2 recovers power in the eight-lane grade ``wabash_corr48``. The frozen chip and the ECO
+stay as release 1.0.1 built them: rebuilt with this release's scripts, their routed DEFs keep their
+MD5s (``56b1ad10...`` and ``4dc5d26b...``). It is not released yet: the clean-checkout
+``make signoff`` of all three levels and the grade's ``--release`` run are still to be run, and the
+commit that they judge will be named here.
+
+Changes since 1.1
+-----------------
+
+- The grade's limits add the power workload, a power goal of at most 36.9 mW and a cell-area goal
+  of at most 1,284,600 um2, and the testbench, model, cases and design description are locked as
+  release 1.1 has them.
+- ``make power-breakdown`` reports the grade's power on a layout, by group, unit, register bank and
+  gate, from the locked ``workload`` run on the RTL, and prints sign-off's figure beside it.
+- 96 clock gates in the grade's RTL (``derivative/power.patch``) on the register banks that load
+  rarely, each enable the OR of the bank's load branches, with the hold multiplexers behind them
+  gone, and SRAM write and read enables that rise only with the memory enable.
+- The grade keeps the core of its freeze (``CORE_OUTLINE``) while its cells shrink, splits gates
+  whose registers spread by location, buffers SRAM clocks that lead their read registers by too
+  much, keeps scan shifts between its two outside clocks off the chains, and repairs slew once more
+  on the global routes. These settings are the grade's alone.
+- The specification is unchanged: nothing seen at the ports or in the registers changed, and the
+  locked bench passes every run on the gated RTL and on its synthesized and routed netlists.
+
+Figures of the grade
+--------------------
+
+Run grade48-power-1 (``runs/2026-12-25-grade48-power.rst``) built the gated grade at commit
+``e2b1690`` and judged it alone; its sign-off ended ``SIGNOFF OPEN`` on the ``spi_io`` capacitance
+items alone, with 28 checks passed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.1 (release-1.1)
+     - Release 1.2 (grade48-power-1)
+   * - Power on ``workload``, typical corner (goal at most 36.9 mW)
+     - 41.01 mW
+     - 14.14 mW
+   * - Cell area (goal at most 1,284,600 um2)
+     - 1,284,588 um2
+     - 1,219,582 um2
+   * - Synthesized cells
+     - 61,792
+     - 49,953
+   * - Setup (slowest mode and corner), hold (fast)
+     - +0.438 ns, +0.070 ns
+     - +0.175 ns, +0.043 ns
+   * - ``clk`` insertion delay and skew by ``make clock-report``
+     - 2.252 ns, 0.531 ns
+     - 2.451 ns, 0.574 ns
+   * - Static drop, strap current ratio
+     - 0.20%, 0.146
+     - 0.08%, 0.099
+   * - Bench runs' simulation time (advice 40 s)
+     - 35.2 s
+     - 82.4 s
+   * - Die, core, pads and SRAM places
+     - 2,817 um, 2,090.40 x 2,090.34 um
+     - the same
+
+Open items of release 1.2
+-------------------------
+
+The frozen chip's and the ECO's items are those of release 1.1 below. For the grade:
+
+- The ``spi_io`` capacitance items (``tool:``, tried again on the gated grade on 2026-12-25) and
+  the SPI data pads beyond their output tables, as in release 1.1.
+- The bench runs take 82.4 s of simulation against sign-off's advised 40 s, twice release 1.1's,
+  because every clock gate costs the simulator a fixed time in each cycle (``bench-time``,
+  doc/verification.rst, Bench time).
+- The clean-checkout ``make -j 3 signoff SIGNOFF_FLAGS=--record`` of the release commit and the
+  grade's ``signoff run --release`` have not been run; until they have, release 1.2 is not
+  released.
+
 Release 1.1
 ===========
 

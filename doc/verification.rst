@@ -436,7 +436,18 @@ coverage,mutants``):
 
 The lines and branches not reached are those of the released chip above. The six surviving
 mutants are the released chip's survivors in the same places, renumbered, and the reasons given
-above for them hold at eight lanes. The ``resets`` run treats slots 48 to 63 as never running,
+above for them hold at eight lanes.
+
+On the gated grade of release 1.2 (run grade48-power-1) the same item drew 54 mutants: 45 caught,
+5 survived, 2 set aside by sign-off as changing only a RAM's idle pins, and 2 proved equivalent.
+The five survivors are of the kinds above. Mutant 3 is the released chip's 3 (``request_tag``).
+Mutant 17 is 15, the read enable of ``u_sb1`` high during writes, now inside the wrapper's
+``enable & ~write``. Mutant 100 is 102 (``pass`` not reset). Mutant 108 is 106, lane 0's clock
+enable stuck at 1. Mutant 12 holds the test enable of lane 0's new chain gate at 1: the chain
+registers then take the west neighbour's word in every cycle without a store, but the lane reads
+the chain only in ``load_mode``, when both versions load the same words, and a store capture
+overwrites it before anything moves west, so the gate saves power and nothing else, as mutant 5
+above. No new test was written for them, since no operation at the pins tells them apart. The ``resets`` run treats slots 48 to 63 as never running,
 which holds at eight lanes but not at nine or ten.
 
 The ``host`` run with ``+back_to_back_commits`` and the ``time`` run with ``commit_boundary`` pass
@@ -599,3 +610,20 @@ of ``f01f8af`` (same bench, beside another sign-off) the runs took 26.8, 35.9 an
 sign-off gave no note. In the grade's ``--release`` run after run release-1.1, at twelve jobs, the
 grade's runs took 42.1 s and sign-off noted "the runs took 42 s in all; over 40 s makes gatesim and
 mutants slow".
+
+The clock gates of release 1.2 double the grade's simulation time. Sign-off's bench binary of the
+gated grade took 6.36 s for ``workload`` and 12.88 s for ``accum`` with its saturation script,
+where release 1.1's binary took 2.84 and 7.06 s, one after the other on a quiet machine
+(2026-12-25). A profile of the gated ``workload`` run puts a quarter of its time in the
+simulator's trigger evaluation and a further fifth in the region that computes clocks, where each
+gate's latch and output now sit together with the enable logic in front of them. A small model of
+a hundred 64-bit banks gave the same cost for each gate, about 35 ns for each gate and clock cycle
+whatever the enable's logic, so the cost follows the number of gates and not the banks' size. In
+run grade48-power-1 sign-off noted "the runs took 82 s in all", and all twelve runs passed; its
+first whole run on the layout before it noted 89 s, and the CI run of ``e2b1690`` 98 s, each beside
+other jobs. To come back under the advised 40 s, the grade would keep about ten
+new gates instead of 96. By our estimate that would give back most of the 87,000 um2 of hold
+multiplexers that the gates removed, while the gated tree's hold repair adds about 28,000 um2, so
+the cell area would pass the goal of 1,284,600 um2 (12 um2 above release 1.1's area); it also
+departs from the plan's gate for each bank. The bench time therefore stays over the advice, as a listed item
+(``signoff/pending``, ``bench-time``), with the power and area goals met.

@@ -5,7 +5,8 @@ One row for each run that decided something. Timing is at the slow corner (1.08 
 ``func`` mode with 5% derates; before the clock tree the clocks are ideal. Each run's record says
 what it found and what changed after it. ``layout.png`` is the GDS picture of the ECO chip as
 delivered (``make eco-gds``), scaled by ``make runs/layout.png``; ``place.png`` is the placement
-picture that ``make picture`` draws, committed with the first run records.
+picture that ``make picture`` draws, committed with the first run records. ``grade48_power_layout.png``
+is the gated grade's GDS picture (``make runs/grade48_power_layout.png``).
 
 .. list-table::
    :header-rows: 1
@@ -201,3 +202,26 @@ picture that ``make picture`` draws, committed with the first run records.
      - 0 after detailed routing
      - 0 router markers, 0 DRC markers
      - 1,090,950 / 1,097,645 / 1,284,588 (same DEFs as three-level-1)
+   * - `grade48-power clock tree runs <2026-12-25-grade48-power.rst>`_
+     - ``687fd47`` to ``e2b1690``, 8 lanes, gated
+     - clock tree and routing of the gated grade, six trees judged by ``make clock-report``: skew
+       0.628, 0.734, 0.538 (0.546 routed), 0.616 routed, 0.573 routed, 0.527 routed ns; the last
+       one's whole sign-off stopped on a scan hop between ``fe_clk`` and ``spi_sclk`` (setup
+       -2.198) and three slews over; fixed in the stitch and the route stage
+     - -2.198 (scan hop)
+     - -6.436
+     - passed (figure not kept: the run was stopped)
+     - 0 after detailed routing
+     - 0 router markers
+     - 1,219,582 to 1,220,215
+   * - `grade48-power-1 <2026-12-25-grade48-power.rst>`_
+     - ``e2b1690``, 8 lanes, gated
+     - whole sign-off of the gated grade with ``--record``: ``SIGNOFF OPEN`` on the ``spi_io`` rows
+       alone, 28 passed, power 14.14 mW and cell area 1,219,582 um2 within their goals; every
+       project script passing; bench 82.4 s over the advised 40 s
+     - +0.175 (``shift``), +0.761 (``func``)
+     - 0
+     - +0.043
+     - 0 after detailed routing
+     - 0 router markers, 0 DRC markers
+     - 1,219,582

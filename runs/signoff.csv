@@ -18,19 +18,19 @@ wabash_corr,wire_length_um,3.76157e+06
 wabash_corr48,bench_pass_cycles,16368
 wabash_corr48,bench_reload_cycles,115
 wabash_corr48,bench_reload_cycles_block,23
-wabash_corr48,cell_area_um2,1.28459e+06
+wabash_corr48,cell_area_um2,1.21958e+06
 wabash_corr48,core_area_um2,4.36965e+06
 wabash_corr48,die_area_um2,7.93549e+06
-wabash_corr48,excepted_endpoints,25170
+wabash_corr48,excepted_endpoints,24580
 wabash_corr48,exceptions,26
-wabash_corr48,hold_slack_ns,0.069597
+wabash_corr48,hold_slack_ns,0.043323
 wabash_corr48,max_delays_ns,135.956
 wabash_corr48,period_ns,9.433
-wabash_corr48,power_mw,41.0072
-wabash_corr48,setup_slack_ns,0.437581
-wabash_corr48,synth_cells,61792
-wabash_corr48,timed_endpoints,67820
-wabash_corr48,wire_length_um,4.37106e+06
+wabash_corr48,power_mw,14.1359
+wabash_corr48,setup_slack_ns,0.174946
+wabash_corr48,synth_cells,49953
+wabash_corr48,timed_endpoints,67962
+wabash_corr48,wire_length_um,3.86591e+06
 wabash_corr_eco,bench_pass_cycles,16368
 wabash_corr_eco,bench_reload_cycles,115
 wabash_corr_eco,bench_reload_cycles_block,19
