@@ -385,7 +385,9 @@ Floorplan and clock
 ~~~~~~~~~~~~~~~~~~~
 
 The grade uses the frozen chip's floorplan script, which sizes the core from the netlist and
-puts the SRAMs in the same corners with the same orientations, halos and layer rules. The placement
+puts the SRAMs in the same corners with the same orientations, halos and layer rules. Since
+release 1.2 the grade gives the core of its freeze as ``CORE_OUTLINE`` and keeps it while its cells
+shrink (Power recovery, Outline). The placement
 run of the grade compares lanes held in strips with lanes placed freely. The strips lengthened the
 chains and the reset release and spread the ``clk`` tree to 1.39 ns of skew, while free placement
 kept 0.56 ns and every lane path above +1 ns, so the grade is placed freely. Each lane keeps its
