@@ -11,8 +11,8 @@ interface specification, Saturation and overflow flags). The change adds no pin 
 ``ACC_STATUS`` bit 1, which reads 1 in the delivered chip.
 
 The pins and registers are specified in the Wabash-CORR interface specification. The figures
-below come from run release-1.1 (runs/2026-12-25-release-1.1.rst), a ``make signoff`` from a
-clean checkout of release 1.1 that built and judged both databases and the eight-lane grade. Where the board would see a difference, the
+below come from run release-1.2 (runs/2026-12-25-release-1.2.rst), a ``make signoff`` from a
+clean checkout of release 1.2 that built and judged both databases and the eight-lane grade. Where the board would see a difference, the
 frozen chip's figure stands beside the delivered chip's.
 
 Package and pads
@@ -33,7 +33,7 @@ the frozen routed layout, on which the ECO is built.
 
 The chip is timed at ``slow_1p08V_125C``, ``typ_1p20V_25C`` and ``fast_1p32V_m40C``, and the
 pad libraries of those corners are characterized with the pad ring at 3.0, 3.3 and 3.6 V. The
-specification's static drop limit is 3% on each rail. Run release-1.1 found 0.183% on the
+specification's static drop limit is 3% on each rail. Run release-1.2 found 0.183% on the
 delivered chip (0.177% frozen) and 37.3 mW on the workload at the typical corner (37.0 mW frozen),
 of which 1.1 mW in the pad ring. The core thus draws about 36.2 mW from ``VDD``, 30.2 mA at 1.2 V.
 Release 1.0.1 gave 33.3 mW on a workload run that left some running slots idle; the chip is the
@@ -108,7 +108,7 @@ missed. No duty cycle or jitter figure is specified beyond the uncertainty above
 
 The ``clk`` tree must reach every flop and SRAM clock pin within 3.5 ns of the ``clk`` pad at the
 slow corner, with at most 0.6 ns of skew, because the insertion delay adds directly to the error
-of the time mark and of ``pps``. On the delivered chip run release-1.1 measured 2.041 ns of
+of the time mark and of ``pps``. On the delivered chip run release-1.2 measured 2.041 ns of
 insertion and 0.522 ns of skew from the ``clk`` pad pin (``make clock-report``, extracted wires
 and derates), against 2.028 ns and 0.513 ns on the frozen chip. The late change's flops
 have leaf buffers of their own, which is why the two differ.
@@ -165,7 +165,7 @@ host must have released the lines by then.
    "``spi_cs_n`` high between transactions", "one ``spi_sclk`` period", ""
 
 At 25 MHz the 16 ns input budget leaves 4 ns before the sampling edge, and this is the chip's
-tightest path. In run release-1.1 the worst setup slack of the functional mode, +0.720 ns, ran
+tightest path. In run release-1.2 the worst setup slack of the functional mode, +0.720 ns, ran
 from ``spi_io[1]`` into the SPI slave's request address register, on both databases. Host data that settle later than 16 ns after
 the falling edge are outside the budget at 25 MHz.
 
@@ -235,7 +235,7 @@ the first open item does.
 ``make check-views`` holds the views against the routed DEF: pins and their directions, netlist
 ports and instances, the SPEF's nets and connections, the corner order of capacitance and of every
 delay table, each model's supply voltages against its corner's pad library, and the two SDC
-copies. Its last line is "Views check: the views match the layout", which run release-1.1
+copies. Its last line is "Views check: the views match the layout", which run release-1.2
 printed for both databases.
 
 Eight-lane grade
@@ -250,18 +250,18 @@ their registers and memory words in both grades but never run (Wabash-CORR inter
 Grades). Note that ``CHAN_AIDING`` bits of slots that never run still cost the reload two cycles
 each, so the host leaves them 0.
 
-The figures below come from run release-1.1 (runs/2026-12-25-release-1.1.rst), which built the
-grade from a clean checkout beside the delivered chip and judged it with every sign-off check and
-the project's scripts, and for the gated grade of release 1.2 from run grade48-power-1
-(runs/2026-12-25-grade48-power.rst), which built and judged the grade alone.
+The figures below come from run release-1.2 (runs/2026-12-25-release-1.2.rst), which built the
+gated grade of release 1.2 from a clean checkout beside the delivered chip and judged both with
+every sign-off check and the project's scripts, and for release 1.1's grade from run release-1.1
+(runs/2026-12-25-release-1.1.rst), the same for release 1.1.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - Delivered chip (release-1.1)
-     - Eight-lane grade (release-1.1)
-     - Gated grade (grade48-power-1)
+     - Delivered chip (release-1.2)
+     - Eight-lane grade, release 1.1 (release-1.1)
+     - Gated grade, release 1.2 (release-1.2)
    * - Die, bond pad pitch along a side
      - 2,741 um square, 175 um
      - 2,817 um square, about 181 um
@@ -312,7 +312,7 @@ the SPI data outputs beyond their pad's tables.
 Open items
 ----------
 
-In run release-1.1 sign-off ended open on all three databases, and no level is signed off.
+In run release-1.2 sign-off ended open on all three databases, and no level is signed off.
 Both open items stand in ``signoff/pending`` and concern the 10 pF on the SPI data lines.
 
 - Sign-off checks the capacitance on ``spi_io[3:0]`` against the Liberty limit of the cell that

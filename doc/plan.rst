@@ -415,7 +415,8 @@ gate, SRAM and pad, annotates the layout with that activity and reports power by
 by register bank in OpenROAD's timer. On release 1.1's routed grade with sign-off's extraction it
 reads 41.83 mW against sign-off's 41.01 mW for the same DEF (+2.0%, mostly in the combinational
 logic, whose activity the timer propagates instead of simulating), and on the gated grade of run
-grade48-power-1 15.20 mW against sign-off's 14.14 mW (+7.5%). Sign-off simulates the routed
+release-1.2 15.20 mW against sign-off's 14.14 mW (+7.5%; run grade48-power-1, with the same DEF,
+gave the same report line for line). Sign-off simulates the routed
 netlist, so it sees each gate copy and tree buffer switch as it does; the breakdown gives every
 copy its RTL gate's rate, and the larger gap lies in the clock tree's row.
 
@@ -448,7 +449,7 @@ copy its RTL gate's rate, and the larger gap lies in the clock tree's row.
      - 0.02
    * - Total (sign-off's figure)
      - 41.83 (41.01, release-1.1)
-     - 15.20 (14.14, grade48-power-1)
+     - 15.20 (14.14, release-1.2)
 
 .. list-table:: The same by unit (mW), the clock tree apart
    :header-rows: 1
@@ -516,7 +517,7 @@ would stop), the phase accumulators, the integrators, the time base and the sequ
 
 The table lists every gate with its bank, the branches that its enable covers and how often it
 opened in the ``workload`` run (460,739 cycles), and the saving in its registers: their power in
-release 1.1 less their power in run grade48-power-1, from the breakdown (the tree below each gate
+release 1.1 less their power in run grade48-power-1 (the same in run release-1.2), from the breakdown (the tree below each gate
 saves more, in the clock tree's row; a lane row counts all eight lanes). The lane's own gate (``u_clock_gate``) is the
 release 1.1 gate, unchanged, and the lane's new gates take ``busy`` wherever a held register of
 the lane gate could otherwise open them: that gate stops ``tick_b`` and ``valid_c`` while the lane
@@ -857,7 +858,8 @@ the core and moved the SRAMs and the pads with it. The grade gives its frozen co
 it. With the hold multiplexers gone, the cells take 1,043,489 um2 with scan flops at the start
 (release 1.1: 1,130,576), so the utilization is 51.0% at the start, 52.9% placed and 55.0% routed,
 against 53.0%, 55.1% and 56.5% in release 1.1. Sign-off counts 49,953 synthesized cells (release 1.1: 61,792),
-and the routed cells take 1,219,582 um2 against the goal of 1,284,600 um2 (run grade48-power-1).
+and the routed cells take 1,219,582 um2 against the goal of 1,284,600 um2 (run release-1.2, as in
+run grade48-power-1).
 The tree and the hold repair behind the gates cost cells of their own: 2,009 hold buffers at the
 tree and 3,930 cells of repair on the global routes, against 1,147 and 1,717 in release 1.1.
 

@@ -1,11 +1,21 @@
-Release 1.2 (in progress)
-=========================
+Release 1.2
+===========
 
-Release 1.2 recovers power in the eight-lane grade ``wabash_corr48``. The frozen chip and the ECO
-stay as release 1.0.1 built them: rebuilt with this release's scripts, their routed DEFs keep their
-MD5s (``56b1ad10...`` and ``4dc5d26b...``). It is not released yet: the clean-checkout
-``make signoff`` of all three levels and the grade's ``--release`` run are still to be run, and the
-commit that they judge will be named here.
+Release 1.2 recovers power in the eight-lane grade ``wabash_corr48``: on the locked ``workload``
+run at the typical corner the grade takes 14.14 mW against release 1.1's 41.01 mW, with the same
+function, testbench, outline, pads and SRAM places and every timing and clock target met. The
+frozen chip and the ECO stay as release 1.0.1 built them: rebuilt with this release's scripts,
+their routed DEFs keep their MD5s (``56b1ad10...`` and ``4dc5d26b...``).
+
+The code of release 1.2 is commit ``b7121ef`` (its design and scripts are those of ``e2b1690``; the
+two commits between change records and documents only). Run release-1.2
+(``runs/2026-12-25-release-1.2.rst``) built the frozen chip, the ECO and the grade from a clean
+checkout of that commit with an empty ``build/`` and home folder, and judged all three with the
+sign-off command and the project's scripts: ``make -j 3 signoff SIGNOFF_FLAGS=--record`` ended with
+status 0 after 14,501 s, each level ``SIGNOFF OPEN`` on the electrical item alone (28, 29 and
+28 checks passed), and every project script passed on all three databases. The grade's routed DEF
+equals that of run grade48-power-1. The grade's ``signoff run --release`` on the same checkout came after it (its
+record follows in the run record). No level is signed off.
 
 Changes since 1.1
 -----------------
@@ -28,54 +38,58 @@ Changes since 1.1
 Figures of the grade
 --------------------
 
-Run grade48-power-1 (``runs/2026-12-25-grade48-power.rst``) built the gated grade at commit
-``e2b1690`` and judged it alone; its sign-off ended ``SIGNOFF OPEN`` on the ``spi_io`` capacitance
-items alone, with 28 checks passed.
-
 .. list-table::
    :header-rows: 1
 
    * - Figure
-     - Release 1.1 (release-1.1)
-     - Release 1.2 (grade48-power-1)
+     - Release 1.1 (run release-1.1)
+     - Release 1.2 (run release-1.2)
    * - Power on ``workload``, typical corner (goal at most 36.9 mW)
-     - 41.01 mW
-     - 14.14 mW
+     - 41.01 mW, of which 1.40 mW in the pad ring
+     - 14.14 mW, of which 1.40 mW in the pad ring
    * - Cell area (goal at most 1,284,600 um2)
      - 1,284,588 um2
      - 1,219,582 um2
-   * - Synthesized cells
-     - 61,792
-     - 49,953
-   * - Setup (slowest mode and corner), hold (fast)
-     - +0.438 ns, +0.070 ns
-     - +0.175 ns, +0.043 ns
+   * - Synthesized cells, registers
+     - 61,792, 11,108
+     - 49,953, 11,108
+   * - Setup (``shift``, slow; ``func``, slow), hold (fast)
+     - +0.438 ns, +0.742 ns; +0.070 ns
+     - +0.175 ns, +0.761 ns; +0.043 ns
    * - ``clk`` insertion delay and skew by ``make clock-report``
      - 2.252 ns, 0.531 ns
      - 2.451 ns, 0.574 ns
    * - Static drop, strap current ratio
      - 0.20%, 0.146
      - 0.08%, 0.099
+   * - Utilization at placement, routed (freeze: 53%)
+     - 55.1%, 56.5%
+     - 52.9%, 55.0% (51.0% at the start)
+   * - Coverage (lines, branches), mutants (all, control)
+     - 99.7%, 99.3%; 90%, 85%
+     - 99.7%, 99.4%; 90%, 90%
    * - Bench runs' simulation time (advice 40 s)
      - 35.2 s
-     - 82.4 s
+     - 85.2 s
    * - Die, core, pads and SRAM places
      - 2,817 um, 2,090.40 x 2,090.34 um
-     - the same
+     - the same (floorplan check, pad list from the GDS)
+
+Deliverables of the grade are those listed under release 1.1, built by the same targets; its
+breakdown is ``make power-breakdown`` (``build/power_breakdown/report.txt``).
 
 Open items of release 1.2
 -------------------------
 
-The frozen chip's and the ECO's items are those of release 1.1 below. For the grade:
+The frozen chip's and the ECO's items are those of release 1.1 below, on the same databases. For
+the grade:
 
 - The ``spi_io`` capacitance items (``tool:``, tried again on the gated grade on 2026-12-25) and
   the SPI data pads beyond their output tables, as in release 1.1.
-- The bench runs take 82.4 s of simulation against sign-off's advised 40 s, twice release 1.1's,
-  because every clock gate costs the simulator a fixed time in each cycle (``bench-time``,
-  doc/verification.rst, Bench time).
-- The clean-checkout ``make -j 3 signoff SIGNOFF_FLAGS=--record`` of the release commit and the
-  grade's ``signoff run --release`` have not been run; until they have, release 1.2 is not
-  released.
+- The bench runs take 85.2 s of simulation in run release-1.2 against sign-off's advised 40 s,
+  twice release 1.1's, because every clock gate costs the simulator a fixed time in each cycle
+  (``bench-time``, doc/verification.rst, Bench time). Sign-off notes it and fails nothing; the
+  power and area goals are met.
 
 Release 1.1
 ===========

@@ -438,7 +438,8 @@ The lines and branches not reached are those of the released chip above. The six
 mutants are the released chip's survivors in the same places, renumbered, and the reasons given
 above for them hold at eight lanes.
 
-On the gated grade of release 1.2 (run grade48-power-1) the same item drew 54 mutants: 45 caught,
+On the gated grade of release 1.2 (runs grade48-power-1 and release-1.2, with the same mutants and
+verdicts) the same item drew 54 mutants: 45 caught,
 5 survived, 2 set aside by sign-off as changing only a RAM's idle pins, and 2 proved equivalent.
 The five survivors are of the kinds above. Mutant 3 is the released chip's 3 (``request_tag``).
 Mutant 17 is 15, the read enable of ``u_sb1`` high during writes, now inside the wrapper's
@@ -621,7 +622,9 @@ a hundred 64-bit banks gave the same cost for each gate, about 35 ns for each ga
 whatever the enable's logic, so the cost follows the number of gates and not the banks' size. In
 run grade48-power-1 sign-off noted "the runs took 82 s in all", and all twelve runs passed; its
 first whole run on the layout before it noted 89 s, and the CI run of ``e2b1690`` 98 s, each beside
-other jobs. To come back under the advised 40 s, the grade would keep about ten
+other jobs. In run release-1.2, the clean ``make signoff`` of ``b7121ef`` in which each
+sign-off ran alone, sign-off noted "the runs took 85 s in all" (85.2 s) for the grade, against 22.6
+and 34.0 s for the frozen chip and the late change, and in the CI run of ``b7121ef`` 56 s. To come back under the advised 40 s, the grade would keep about ten
 new gates instead of 96. By our estimate that would give back most of the 87,000 um2 of hold
 multiplexers that the gates removed, while the gated tree's hold repair adds about 28,000 um2, so
 the cell area would pass the goal of 1,284,600 um2 (12 um2 above release 1.1's area); it also

@@ -227,8 +227,12 @@ because the run wrote the figures.
      - 35.2 s
      - 82.4 s
 
-The shift-mode setup fell to +0.175 ns on a scan hop, within its 40 ns period and the tester's
-budgets; nothing else moved by more than the layout's own spread. The drop fell with the current.
+The shift-mode setup fell to +0.175 ns. Correction, from run release-1.2, which built the same
+DEF: this record first put that path on a scan hop, but sign-off's report gives an SPI output flop
+on the falling edge of ``clk`` driving its ``spi_io`` pad against the shift SDC's output delay, the
+same kind of path as release 1.1's +0.438 ns, now with a buffer of placement's slew repair between
+flop and pad (runs/2026-12-25-release-1.2.rst, Differences from release-1.1). Nothing else moved by
+more than the layout's own spread. The drop fell with the current.
 
 The project's scripts on the same database (``make derivative-checks`` after the sign-off):
 ``scan-shift`` passed on the final netlist (4 x 2,777 flops, the SPI flops first, 159 clock gates

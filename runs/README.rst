@@ -225,3 +225,16 @@ is the gated grade's GDS picture (``make runs/grade48_power_layout.png``).
      - 0 after detailed routing
      - 0 router markers, 0 DRC markers
      - 1,219,582
+   * - `release-1.2 <2026-12-25-release-1.2.rst>`_
+     - ``b7121ef``, 6 lanes and 8 lanes, gated
+     - ``make signoff`` of the frozen chip, the ECO and the gated grade from a clean checkout of
+       release 1.2: all three ``SIGNOFF OPEN`` on the ``spi_io`` rows alone (28, 29 and 28
+       passed), every script passing, status 0 after 14,501 s, the same three DEFs as release-1.1
+       (frozen chip, ECO) and grade48-power-1 (grade); grade power 14.14 mW, cell area
+       1,219,582 um2; then the grade's ``--release``: record to follow
+     - +0.578 / +0.557 / +0.175 (``shift``)
+     - 0
+     - +0.052 / +0.051 / +0.043
+     - 0 after detailed routing
+     - 0 router markers, 0 DRC markers
+     - 1,090,950 / 1,097,645 / 1,219,582
