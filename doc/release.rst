@@ -14,8 +14,8 @@ checkout of that commit with an empty ``build/`` and home folder, and judged all
 sign-off command and the project's scripts: ``make -j 3 signoff SIGNOFF_FLAGS=--record`` ended with
 status 0 after 14,501 s, each level ``SIGNOFF OPEN`` on the electrical item alone (28, 29 and
 28 checks passed), and every project script passed on all three databases. The grade's routed DEF
-equals that of run grade48-power-1. The grade's ``signoff run --release`` on the same checkout came after it (its
-record follows in the run record). No level is signed off.
+equals that of run grade48-power-1. The grade's ``signoff run --release`` on the same checkout then failed on that open item alone, as
+a release allows nothing open (29 passed, the record item among them). No level is signed off.
 
 Changes since 1.1
 -----------------
@@ -86,9 +86,9 @@ the grade:
 
 - The ``spi_io`` capacitance items (``tool:``, tried again on the gated grade on 2026-12-25) and
   the SPI data pads beyond their output tables, as in release 1.1.
-- The bench runs take 85.2 s of simulation in run release-1.2 against sign-off's advised 40 s,
-  twice release 1.1's, because every clock gate costs the simulator a fixed time in each cycle
-  (``bench-time``, doc/verification.rst, Bench time). Sign-off notes it and fails nothing; the
+- The bench runs take 85.2 s of simulation in run release-1.2 (68.1 s in its ``--release`` run)
+  against sign-off's advised 40 s, twice release 1.1's, because every clock gate costs the
+  simulator a fixed time in each cycle (``bench-time``, doc/verification.rst, Bench time). Sign-off notes it and fails nothing; the
   power and area goals are met.
 
 Release 1.1

@@ -624,7 +624,8 @@ run grade48-power-1 sign-off noted "the runs took 82 s in all", and all twelve r
 first whole run on the layout before it noted 89 s, and the CI run of ``e2b1690`` 98 s, each beside
 other jobs. In run release-1.2, the clean ``make signoff`` of ``b7121ef`` in which each
 sign-off ran alone, sign-off noted "the runs took 85 s in all" (85.2 s) for the grade, against 22.6
-and 34.0 s for the frozen chip and the late change, and in the CI run of ``b7121ef`` 56 s. To come back under the advised 40 s, the grade would keep about ten
+and 34.0 s for the frozen chip and the late change, in the grade's ``--release`` run after it, at
+twelve jobs, 68 s, and in the CI run of ``b7121ef`` 56 s. To come back under the advised 40 s, the grade would keep about ten
 new gates instead of 96. By our estimate that would give back most of the 87,000 um2 of hold
 multiplexers that the gates removed, while the gated tree's hold repair adds about 28,000 um2, so
 the cell area would pass the goal of 1,284,600 um2 (12 um2 above release 1.1's area); it also

@@ -51,9 +51,11 @@ Layout
      - ``64c45ba52b87ac930da1f22d9d1bbfd4``, as grade48-power-1 (release-1.1:
        ``aa6bd8f352fb7558f775484f9ec61b45``)
 
-The frozen chip's and the ECO's DEFs equal those of release 1.1 and release 1.0.1: the scripts
-that release 1.2 changed leave them as they were, since every change is under a setting that only
-the grade uses. The grade's DEF equals that of run grade48-power-1, so the layout of the gated
+The frozen chip's and the ECO's DEFs equal those of release 1.1 and release 1.0.1: the layout
+scripts that release 1.2 changed leave them as they were. The changes of the floorplan, placement,
+clock tree and route stages act only under settings that the grade alone gives, and the scan
+stitch's new rule (no shift straight between an ``fe_clk`` and an ``spi_sclk`` flop) found no
+such hop to move in the frozen chip's chains. The grade's DEF equals that of run grade48-power-1, so the layout of the gated
 grade repeats from a clean checkout at four threads. It differs from release 1.1's because the
 grade's netlist (the gates) and its layout settings changed.
 
@@ -381,9 +383,45 @@ there 82.4 s). Against release-1.1:
 - The run took 14,501 s against 14,608 s. The three GDS steps took 1,302 to 1,488 s (1,279 to
   1,392 there) and the DRC items ended at 3,375, 3,714 and 4,040 s (3,982, 3,475 and 4,340 there).
 
+The ``spi_io`` retry
+--------------------
+
+During the release bars' run below, ``signoff run`` of a temporary copy of the grade's configuration
+with one more ``[[timing.macro_pin]]`` entry, ``name = ["spi_io[0]", "spi_io[1]", "spi_io[2]",
+"spi_io[3]"]``, and ``--only electrical`` on this run's routed grade (signoff 1.6d, its own output
+folder) ended after 126 s with "[[timing.macro_pin]] spi_io[0] matches no macro or pad pin
+(INSTANCE/PIN)", as in run grade48-power-1 and release-1.1. The entry takes only instance pins (the
+pads' outside pins are listed already), so the ports stay held to the limit of the host's driver
+cell, the ``tool:`` rows stand, and the copy was deleted.
+
 Release bars
 ------------
 
 ``signoff run signoff/wabash_corr48.toml --release -j 12`` on the same checkout, once, after the
-run above, with its own output folder; it started at 18:25. Its outcome is recorded here when it
-ends.
+run above, with its own output folder. It started at 18:25 and ended at 19:44 with exit status 1
+after 4,771 s; the ``spi_io`` retry above ran beside it from 18:56 to 19:00. A release allows nothing open,
+so the ``tool:`` row of the ``spi_io`` capacitance items fails it:
+
+.. code-block:: text
+
+   PASS  bench        17 of 17 items passed, 2452 s
+           note: the runs took 68 s in all; over 40 s makes gatesim and mutants slow
+   FAIL  electrical   13 of 19 items passed, 2453 s
+           fail capacitance/func/slow_1p08V_125C: 8 pins over; worst spi_io[0] 1.039e+04 fF
+           (at most 2628) [open: tool: ...]   (and the same at typ, fast and in shift)
+   PASS  slack        39 of 39 items passed, 2457 s
+   PASS  power        5 of 5 items passed, 2684 s
+   PASS  mutants      2 of 2 items passed, 3603 s
+   PASS  lvs          24 of 24 items passed, 4314 s
+   PASS  drc          3 of 3 items passed, 4757 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF FAIL wabash_corr48 (not signed off): 29 passed; failed: electrical; not applicable:
+     frozen, rebuilt, levels, faults
+
+The record item compared the run's figures with ``runs/signoff.csv`` and passed all 18; setup
+(+0.175 ns), hold (+0.043 ns), power (14.136 mW), drop (0.08%), cell area (1,219,582 um2) and the
+die area (7,935,489 um2) equal the run above, as do coverage and mutants. Only the bench runs' time
+differs: 68.1 s here against 85.2 s above, both over the advised 40 s (``bench-time``). So the
+gated grade, like release 1.1's grade and the frozen chip and the ECO before it, stands between its
+release bars and sign-off on the open ``tool:`` row alone.

@@ -231,7 +231,8 @@ is the gated grade's GDS picture (``make runs/grade48_power_layout.png``).
        release 1.2: all three ``SIGNOFF OPEN`` on the ``spi_io`` rows alone (28, 29 and 28
        passed), every script passing, status 0 after 14,501 s, the same three DEFs as release-1.1
        (frozen chip, ECO) and grade48-power-1 (grade); grade power 14.14 mW, cell area
-       1,219,582 um2; then the grade's ``--release``: record to follow
+       1,219,582 um2; then the grade's ``--release``: ``SIGNOFF FAIL`` on the ``spi_io`` items alone, 29 passed,
+       record passed
      - +0.578 / +0.557 / +0.175 (``shift``)
      - 0
      - +0.052 / +0.051 / +0.043
