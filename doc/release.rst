@@ -14,8 +14,9 @@ checkout of that commit with an empty ``build/`` and home folder, and judged all
 sign-off command and the project's scripts: ``make -j 3 signoff SIGNOFF_FLAGS=--record`` ended with
 status 0 after 14,501 s, each level ``SIGNOFF OPEN`` on the electrical item alone (28, 29 and
 28 checks passed), and every project script passed on all three databases. The grade's routed DEF
-equals that of run grade48-power-1. The grade's ``signoff run --release`` on the same checkout then failed on that open item alone, as
-a release allows nothing open (29 passed, the record item among them). No level is signed off.
+equals that of run grade48-power-1. The grade's ``signoff run --release`` on the same checkout then
+failed on that open item alone, as a release allows nothing open (29 passed, the record item among
+them). No level is signed off.
 
 Changes since 1.1
 -----------------
