@@ -176,9 +176,10 @@ does not prove, is byte for byte that of run grade48-power-1 (MD5 ``6f343ee0...`
 too (``45eda8e4...``). The five surviving mutants are those
 of run grade48-power-1 by number and signal (3, 12, 17, 100 and 108, doc/verification.rst).
 
-The layout picture at the top is ``runs/grade48_power_layout.png``, committed with ``5ea25f4``;
-the picture that ``make runs/grade48_power_layout.png`` makes from this run's GDS equals it pixel
-for pixel.
+The layout picture at the top is ``runs/grade48_power_layout.png``, committed with ``5ea25f4``.
+The make rule's own command run on this run's GDS picture gave an image that equals it pixel for
+pixel (ImageMagick's ``compare``: 0 pixels differ) though their bytes differ, so the
+committed one was kept.
 
 Power breakdown before and after
 --------------------------------
