@@ -77,8 +77,8 @@ Late change: saturating coherent sums and sticky per-slot overflow flags in the 
 +  assign exact_q = 33'($signed(old_word[63:32])) + 33'(tap_sum_q);
    assign acc_write_mask = {64{1'b1}};
  
-   always_ff @(posedge clk or negedge core_rst_n) begin
-@@ -296,12 +312,18 @@
+   // The registers at the inputs of the three macros take the reset at a rising edge of clk, as the
+@@ -299,12 +315,18 @@
        acc_write <= 1'b0;
        acc_address <= 9'd0;
        acc_write_data <= 64'd0;
@@ -97,7 +97,7 @@ Late change: saturating coherent sums and sticky per-slot overflow flags in the 
        end else if (dump_busy && step >= 4'd2 && step <= 4'd4) begin
          acc_enable <= was_valid;
          acc_write <= 1'b0;
-@@ -310,13 +332,41 @@
+@@ -313,13 +335,41 @@
          acc_enable <= 1'b1;
          acc_write <= 1'b1;
          acc_address <= {live_bank, channel, write_tap};
@@ -138,9 +138,9 @@ Late change: saturating coherent sums and sticky per-slot overflow flags in the 
 +  end
 +
    // History port: one masked write of the raw prompt per dump
-   always_ff @(posedge clk or negedge core_rst_n) begin
+   always_ff @(posedge clk) begin
      if (!core_rst_n) begin
-@@ -381,8 +431,8 @@
+@@ -384,8 +434,8 @@
      if (host_register) begin
        case (host_address[7:0])
          REG_ACC_VALID: register_value = finished_valid;

@@ -290,7 +290,10 @@ module accumulation_unit
   assign new_q = old_word[63:32] + 32'(tap_sum_q);
   assign acc_write_mask = {64{1'b1}};
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  // The registers at the inputs of the three macros take the reset at a rising edge of clk, as the
+  // macros sample them, and not at once: a macro's inputs change only at its clock edge, and an
+  // access in flight completes.
+  always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       acc_enable <= 1'b0;
       acc_write <= 1'b0;
@@ -318,7 +321,7 @@ module accumulation_unit
   end
 
   // History port: one masked write of the raw prompt per dump
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       hist_enable <= 1'b0;
       hist_write <= 1'b0;
@@ -349,7 +352,7 @@ module accumulation_unit
   // Prediction port: words epoch_a and epoch_b, the second only if it differs
   assign pred_write_mask = {64{1'b1}};
 
-  always_ff @(posedge clk or negedge core_rst_n) begin
+  always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       pred_enable <= 1'b0;
       pred_write <= 1'b0;

@@ -129,8 +129,9 @@ module context_port #(
     end
   end
 
-  // Memory inputs
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Memory inputs. The reset clears them at a rising edge of clk, as the macro samples them, and not
+  // at once: the macro's inputs change only at its clock edge, and an access in flight completes.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       sram_enable     <= 1'b0;
       sram_write      <= 1'b0;

@@ -146,7 +146,9 @@ module sample_buffer (
   assign host_go    = sb_request && !(host_side ? side1_busy : side0_busy);
   assign sb_grant   = host_go;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Memory inputs of both sides. The reset clears them at a rising edge of clk, as the macros sample
+  // them, and not at once: a macro's inputs change only at its clock edge, and an access completes.
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       sb0_enable     <= 1'b0;
       sb0_write      <= 1'b0;
@@ -167,7 +169,7 @@ module sample_buffer (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       sb1_enable     <= 1'b0;
       sb1_write      <= 1'b0;

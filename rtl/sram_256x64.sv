@@ -8,6 +8,13 @@ module sram_256x64 (
   output logic [63:0] read_data
 );
 
+  // An access keeps the macro's inputs from one rising edge of clk to the next: while an access is at
+  // the pins or begins, no input changes at another time
+  always @(enable or write or address or write_data or write_mask) begin
+    inputs_held: assert (!($sampled(enable) === 1'b1 || enable === 1'b1) || (clk && !$sampled(clk)))
+      else $error("%m: inputs changed away from a rising edge of clk, during an access");
+  end
+
   // BIST port unused; A_DLY high as the datasheet asks
   RM_IHPSG13_1P_256x64_c2_bm_bist u_ram (
     .A_CLK       (clk),
