@@ -69,3 +69,19 @@ tb-poppy:
 
 tb-signoff:
 	signoff run signoff/wabash_corr.toml --only design,bench --out $(TB_DIR)/so
+
+# The SRAM wrappers' assertion must fail on a copy whose context-port memory inputs take the reset
+# asynchronously again: the reset_sweep run then changes them away from a rising edge of clk.
+TB_BAD_DIR := $(TB_DIR)/bad
+.PHONY: sram-inputs-bad
+sram-inputs-bad:
+	rm -rf $(TB_BAD_DIR) && mkdir -p $(TB_BAD_DIR)
+	sed '/^  \/\/ Memory inputs/,/^  end/ s/^  always_ff @(posedge clk) begin/  always_ff @(posedge clk or negedge rst_n) begin/' \
+	  rtl/context_port.sv > $(TB_BAD_DIR)/context_port.sv
+	! cmp -s rtl/context_port.sv $(TB_BAD_DIR)/context_port.sv
+	printf '%s\n' -DFUNCTIONAL $(TB_MODELS) $(patsubst rtl/context_port.sv,$(TB_BAD_DIR)/context_port.sv,$(TB_RTL)) \
+	  $(TB_BENCH) > $(TB_BAD_DIR)/files.f
+	! poppy sim -f $(TB_BAD_DIR)/files.f --top $(TB_TOP) --threads $(TB_THREADS) +test=reset_sweep \
+	  +period_ns=$(TB_PERIOD) > $(TB_BAD_DIR)/reset_sweep.log 2>&1
+	grep -q "u_ctx.inputs_held" $(TB_BAD_DIR)/reset_sweep.log
+	@echo "sram-inputs-bad: the assertion failed on the context port with an asynchronous clear, as it must"
