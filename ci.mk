@@ -3,7 +3,7 @@
 CI_DIR := build/ci
 SIGNOFF_CONFIG := signoff/wabash_corr.toml
 
-CI_CHECKS := ci-model ci-function ci-eco-function ci-flow ci-constraints-bad ci-equivalence ci-early ci-floorplan \
+CI_CHECKS := ci-model ci-function ci-sram-inputs ci-eco-function ci-flow ci-constraints-bad ci-equivalence ci-early ci-floorplan \
   ci-ports ci-derivative-function ci-derivative-flow ci-derivative-equivalence ci-derivative-early \
   ci-derivative-floorplan
 .PHONY: ci $(CI_CHECKS)
@@ -22,6 +22,11 @@ ci-model:
 # mutants
 ci-function: ci-model
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CI_DIR)/function
+
+# The SRAM wrappers' assertion must fail on a context port whose memory inputs clear asynchronously
+.PHONY: ci-sram-inputs
+ci-sram-inputs:
+	$(MAKE) sram-inputs-bad TB_DIR=$(CI_DIR)/tb
 
 # The same function checks on the patched copy of the late change
 # The copies of the sources are written once the cases are, and each only once
