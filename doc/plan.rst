@@ -156,6 +156,20 @@ level. No partial reset touches crossing state: toggles, held words and their sy
 cleared by ``rst_n`` alone. In test mode every synchronizer is bypassed. The reset table with the
 minimum lengths is in interface.rst.
 
+The registers that drive the SRAM inputs (enable, write, address, data and mask of all six macros,
+and the late change's clamp flags in front of ``u_acc``) take the reset only at a rising edge of
+``clk``, as the macros sample them, at all three levels; the grade's gated banks there open their
+clocks while the reset is low. An asynchronous clear of them would change a macro's inputs inside
+its setup and hold window whenever ``rst_n`` fell just before an edge, and the access in flight
+could then be skipped, cut short or written to another word. An assertion in each ``sram_*`` wrapper
+fails any run in which an input changes at another time while an access is at the pins or begins.
+The logic in front of these registers still takes ``rst_n`` at once, so a reset that falls within
+the spread of its own arrival at a bank's registers before an edge can let that edge register part
+of the reset's idle state and part of the access that was coming; the chance is that spread's share
+of the 9.433 ns period at each ``rst_n`` during traffic, and only a reset asserted in step with
+``clk`` across the whole domain would remove it, which the architecture's asynchronous reset rules
+out.
+
 Block schedule
 --------------
 
@@ -232,7 +246,8 @@ Memories
      - 7.3 ns
      - bit predictions
 
-Each macro sits behind an ``sram_*`` wrapper that ties off the BIST port and sets ``A_DLY``. A
+Each macro sits behind an ``sram_*`` wrapper that ties off the BIST port, sets ``A_DLY`` and asserts
+that an access's inputs hold from one rising edge of ``clk`` to the next (Resets above). A
 1024x64 read at the slow corner leaves about 1 ns of the 9.433 ns period after 5% derate, 0.283 ns
 uncertainty and the register's setup, so every SRAM output goes straight into a register at the
 macro's pin edge with no logic in front, and the tree must not clock an SRAM later than its output
