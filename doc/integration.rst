@@ -86,8 +86,10 @@ Every row is within the tables but the SPI data outputs, whose pad is characteri
 only (see Open items).
 
 ``rst_n``, ``ins_mark``, ``pps`` and ``irq`` have no timing relation to any clock. ``ins_mark``
-enters through a two-flop synchronizer on ``clk``, and the specification gives no minimum width
-for it. ``pps`` is high for 10,600 ``clk`` cycles (100 us), and ``irq`` is a level.
+enters through a two-flop synchronizer on ``clk``, so it must stay high for at least 20 ns, and low
+for at least 20 ns between marks, as the specification states: a shorter mark can fall between two
+edges of ``clk`` and is lost. ``pps`` is high for 10,600 ``clk`` cycles (100 us), and ``irq`` is a
+level.
 
 Clocks
 ------
@@ -99,12 +101,13 @@ Clocks
    "``fe_clk``", "4", "16.368 MHz", "61.09 ns", "1.833 ns", "rising"
    "``spi_sclk``", "34", "25 MHz at most", "40 ns or longer", "1.2 ns", "rising samples, falling launches"
 
-The three clocks are asynchronous to each other, and every crossing inside the chip is
-synchronized. The host runs ``spi_sclk`` only while ``spi_cs_n`` is low. Timing was closed with 3%
-of each period as setup uncertainty and 50 ps for hold. The only tolerance that the specification
-states is +/-0.1% on the clocks, which gives a shortest block of 105,900 ``clk`` cycles against
-the nominal 106,000. ``PPS_TIME.offset`` must stay below that figure, or the 1PPS match can be
-missed. No duty cycle or jitter figure is specified beyond the uncertainty above.
+The three clocks are asynchronous to each other, and every crossing inside the chip is synchronized.
+The host runs ``spi_sclk`` only while ``spi_cs_n`` is low. Timing was closed with 3% of each period
+as setup uncertainty and 50 ps for hold. The only tolerance that the specification states is +/-0.1%
+on the clocks, which gives a shortest block of 105,780 ``clk`` cycles (one clock 0.1% fast and the
+other 0.1% slow) against the nominal 106,000. ``PPS_TIME.offset`` must stay below that figure, or
+the 1PPS match can be missed. No duty cycle or jitter figure is specified beyond the uncertainty
+above.
 
 The ``clk`` tree must reach every flop and SRAM clock pin within 3.5 ns of the ``clk`` pad at the
 slow corner, with at most 0.6 ns of skew, because the insertion delay adds directly to the error

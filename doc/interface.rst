@@ -83,7 +83,8 @@ east.
      - north 6
      - in
      - ``sg13g2_IOPadIn``
-     - INS time mark, asynchronous, rising edge counts
+     - INS time mark, asynchronous, rising edge counts; ``ins_mark`` stays high for at least
+       20 ns, and low for at least 20 ns between marks
    * - ``pps``
      - north 8
      - out
@@ -236,7 +237,9 @@ magnitude: bit 1 is the sign (1 negative) and bit 0 the magnitude (0 for 1, 1 fo
 
 Sixteen samples pack into one 64-bit sample word, the first sample in bits 3 to 0 and sample ``k``
 in bits ``4k+3`` to ``4k``. Each 4-bit sample is ``{i[1:0], q[1:0]}``. The front end counts samples
-from the end of its own reset, and every 16,368 samples (1,023 words) form a block. The first word
+from the end of its own reset: the first sample counted is the one taken at the fourth rising edge
+of ``fe_clk`` after ``rst_n`` rises or the ``FE_RESET`` bit returns to 0, or the fifth when the
+synchronizer resolves late. Every 16,368 samples (1,023 words) form a block. The first word
 of each block is flagged in the hand-over to the core.
 
 The core writes the words of a block to addresses 0 to 1,022 of the filling side of the sample
@@ -322,7 +325,7 @@ A code epoch is a step in which the chip count wraps to 0. At each epoch the ms 
 increments, and when it passes 19 it returns to 0 and the bit epoch index (0 to 1,023) increments
 modulo 1,024. G1 and G2 are never reloaded: they return to all ones by themselves after 1,023
 steps. A host-written chip count of 1,023 also wraps to 0 with an epoch, and a host-written ms count
-above 19 returns to 0 at the next epoch.
+above 19 returns to 0 at the next epoch, and the bit epoch index increments.
 
 Integration
 ~~~~~~~~~~~
@@ -408,8 +411,9 @@ loads words 0, 1 and 2 of its slot before the pass and stores words 1 and 2 afte
    * - 63:48
      - range-rate term, signed, 2^-4 m/s
 
-The lane stores the state after its last sample, so a channel continues exactly where it stopped
-in the next block. A tap value outside 1 to 10 reads as 0 for that tap.
+The lane stores the state after its last sample, so a channel continues exactly where it stopped in
+the next block. A tap value outside 1 to 10 counts as 0 in the code bit and is stored back as
+written.
 
 Host writes against the lanes' stores
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -446,8 +450,9 @@ within 120 cycles of the commit for up to 54 aided slots. ``TIMING_MAX`` keeps t
 from the cycle the commit reaches the core to the cycle the last rate word is written.
 
 A commit that arrives during a reload does not disturb it. It sets ``COMMIT_OVERRUN`` and is kept
-(one deep), and a second reload starts right after the first with the velocity registers as they
-are then. A commit with no aided slot completes at once and writes nothing.
+(one deep), and a second reload starts right after the first with the velocity registers as they are
+then. A commit with no aided slot completes at once, writes nothing and counts as a reload of 1
+cycle.
 
 Commit during a reload
 ^^^^^^^^^^^^^^^^^^^^^^
@@ -494,14 +499,15 @@ The unit also writes the raw prompt of the block (``a_prompt + b_prompt``, not s
 values are shifted right arithmetically by ``HIST_SHIFT`` and saturated to -128 to 127. They go to
 byte lane ``ms_start % 4`` of the word: I in bits ``16l+7`` to ``16l`` and Q in bits ``16l+15`` to
 ``16l+8``, with the other bytes unchanged. So a history word holds four blocks and five words hold
-the 20 ms of one bit. Words with ``slot_index`` 5 to 7 are never written by the chip.
+the 20 ms of one bit. The chip writes words with ``slot_index`` 5 to 7 only after the host has
+written an ms count above 19.
 
-A block is accumulated once all its dumps have been added. After ``INTERVAL`` blocks (a value of 0
-acts as 1) the banks swap: the working valid flags are copied to ``ACC_VALID``, the working flags
-clear, the other bank becomes live, ``INTERVAL_DONE`` is set and the interval count increments. The
-host then has one interval to read the finished bank, ``{~live, slot, tap}``. Blocks count towards
-the interval only while ``RUN`` is 1, and a block with no enabled slot counts too. A dropped block
-does not count. With ``RUN`` at 0
+A block is accumulated once all its dumps have been added. The banks swap at the first counted block
+that brings the interval's count to ``INTERVAL`` or more (a value of 0 acts as 1): the working valid
+flags are copied to ``ACC_VALID``, the working flags clear, the other bank becomes live,
+``INTERVAL_DONE`` is set and the interval count increments. The host then has one interval to read
+the finished bank, ``{~live, slot, tap}``. Blocks count towards the interval only while ``RUN`` is
+1, and a block with no enabled slot counts too. A dropped block does not count. With ``RUN`` at 0
 the lanes still run and the dumps are still added, but the banks do not swap.
 
 Saturation and overflow flags
@@ -562,12 +568,15 @@ Time base
 ~~~~~~~~~
 
 The block count increments and the cycle count returns to 0 in the cycle a block completes in the
-sample buffer, dropped blocks included. ``ins_mark`` is synchronized, and its rising edge stores the
-block and cycle counts three cycles after the edge reaches the first synchronizer stage, sets
-``INS_STAMP`` and raises ``INS_MARK``. When ``PPS_ENABLE`` is 1 and the block and cycle counts equal
-``PPS_TIME`` (armed by each write to it), ``pps`` rises for 10,600 cycles (100 us) and the match
-disarms. ``PPS_TIME.offset`` must be smaller than the shortest block the clock tolerances allow
-(105,900 cycles at +/-0.1%), or the match can be missed.
+sample buffer, dropped blocks included. The cycle count stops at 131,071 while no block completes.
+``ins_mark`` is synchronized, and its rising edge stores the block and cycle counts three cycles
+after the edge reaches the first synchronizer stage, sets ``INS_STAMP`` and raises ``INS_MARK``.
+When ``PPS_ENABLE`` is 1 and the block and cycle counts equal ``PPS_TIME`` (armed by each write to
+it), ``pps`` rises for 10,600 cycles (100 us) and the match disarms. A core reset ends a pulse and
+disarms the match. ``PPS_ENABLE`` gates only the match and a ``PPS_TIME`` write only arms it, so a
+pulse that has started runs its 10,600 cycles, and a match during a pulse starts its 10,600 cycles
+again. ``PPS_TIME.offset`` must be smaller than the shortest block the clock tolerances allow
+(105,780 cycles, with one clock 0.1% fast and the other 0.1% slow), or the match can be missed.
 
 Host port
 ---------
@@ -620,7 +629,8 @@ Registers
 ~~~~~~~~~
 
 Addresses 0x000000 to 0x0000FF hold the 64-bit registers. Unlisted register addresses read 0 and
-ignore writes. Fields not listed read 0.
+ignore writes. Fields not listed read 0. ``rst_n`` and ``CORE_RESET`` set every field to 0. ``ID``
+and ``ACC_STATUS`` bit 1 are constants.
 
 .. list-table::
    :header-rows: 1
@@ -746,8 +756,8 @@ Address bits 23:20 select a region, and address bits above the memory's own are 
      - ``u_pred``
      - 9:0 bit epoch
 
-Other regions read 0 and ignore writes. Every memory owner grants a waiting host access within 32
-cycles, whatever else it is doing.
+Addresses 0x000100 to 0x0FFFFF read 0 and ignore writes. Regions 6 to 15 read 0 and ignore writes.
+Every memory owner grants a waiting host access within 32 cycles, whatever else it is doing.
 
 Requests that meet
 ~~~~~~~~~~~~~~~~~~
@@ -775,6 +785,10 @@ Requests that meet
    * - Host write into the live bank against the slot's first dump of the interval
      - A write before that dump is overwritten by it; a write after it is the old word of the
        slot's next dump.
+   * - ``HIST_SHIFT`` written while a pass's dumps are taken
+     - Each dump uses the old or the new value, order free.
+   * - Host read of the sample buffer word that the front end is writing
+     - The old or the new word, order free.
    * - Host write to ``u_pred`` against an accumulation read
      - Port order: a dump uses the old or the new prediction word. Order free; write a bit epoch's
        predictions at least one block before its first dump.
@@ -808,8 +822,9 @@ last store at most 10 x ``LANES`` + 5 (plan, Schedule), 85 cycles at eight lanes
 least 2 us (212 cycles) apart, at most one reload meets each boundary, even one that the reload has
 already lengthened, so each of the block's seven boundaries grows by at most 119 cycles. Six passes
 and their boundaries take about 98,800 cycles at eight lanes, and the 833 cycles added leave them
-well inside the shortest block, 105,900 cycles. The chip therefore takes up to 500,000 commits a
-second with 54 aided slots and every running slot enabled, and drops no block.
+well inside the shortest block, 105,780 cycles with one clock 0.1% fast and the other 0.1% slow. The
+chip therefore takes up to 500,000 commits a second with 54 aided slots and every running slot
+enabled, and drops no block.
 
 The testbench run ``host`` (``+back_to_back_commits``) measured this. With a commit every 2 us
 through the six passes of a block, the passes took 99,004 cycles from the block's completion to the
@@ -818,7 +833,8 @@ transaction through the next block, about 990,000 a second, they took 2,169 cycl
 lanes and 2,639 more at eight, and again no block was dropped: each reload leaves the port free for
 a few cycles while it reads ahead and between its last writes, and the boundaries move on in those
 cycles. Those free cycles are not part of this specification, so a host should not rely on more
-than 500,000 commits a second.
+than 500,000 commits a second. Above that rate the pass boundaries wait for the reloads without a
+stated bound, and a block may be dropped (``OVERRUN``).
 
 Resets
 ------
