@@ -48,6 +48,11 @@ eco-synth: $(ECO_SRC)/design.json
 # The patch comes from both netlists: the changed registers' fan-in cones, cut at frozen nets that
 # the prover shows equal, with the frozen chip's DEF for starting places.
 ECO_PATCH := $(ECO_PNR_DIR)/eco_patch.tcl
+
+# SAT conflicts for each node of the prover's sweep. The frozen chip's placement rebuilds cones of
+# the projection unit's speed sums, and at 1,000 conflicts 22 of them stayed undecided against the
+# patched netlist; 100,000 proves them in about a minute.
+ECO_CONFLICTS := 100000
 ECO_FROZEN_NETLIST := $(PNR_DIR)/6_final.v
 ECO_FROZEN_DEF := $(PNR_DIR)/6_final.def
 
@@ -59,6 +64,7 @@ $(ECO_PATCH): $(ECO_FROZEN_NETLIST) $(ECO_FROZEN_DEF) $(ECO_NETLIST) scripts/eco
 	  --patched $(ECO_NETLIST) --liberty $(SLOW_LIBS) \
 	  --lef $(addprefix $(PLATFORM_DIR)/lef/,$(addsuffix .lef,$(SRAM_MASTERS))) \
 	  --output $@ --report $(ECO_PNR_DIR)/reports/eco_cones.txt --work $(ECO_PNR_DIR)/prover \
+	  --conflicts $(ECO_CONFLICTS) \
 	  2>&1 | tee $(ECO_PNR_DIR)/logs/eco_cones.log
 
 # The cone script's own check must fail when an endpoint that changes is left off its list: the
@@ -69,6 +75,7 @@ eco-cones-bad: $(ECO_FROZEN_NETLIST) $(ECO_FROZEN_DEF) $(ECO_NETLIST) scripts/ec
 	! python3 -B scripts/eco_cones.py --frozen $(ECO_FROZEN_NETLIST) --frozen-def $(ECO_FROZEN_DEF) \
 	  --patched $(ECO_NETLIST) --liberty $(SLOW_LIBS) --omit 'u_core.u_accumulation_unit.accu_read_data[*]$$*' \
 	  --output $(ECO_DIR)/bad/eco_patch.tcl --report $(ECO_DIR)/bad/eco_cones.txt --work $(ECO_DIR)/bad/prover \
+	  --conflicts $(ECO_CONFLICTS) \
 	  > $(ECO_DIR)/bad/eco_cones.log 2>&1
 	grep -q 'not listed: u_core.u_accumulation_unit.accu_read_data' $(ECO_DIR)/bad/eco_cones.log
 	@echo "eco-cones-bad: the cone check failed on the shortened endpoint list, as it must"
