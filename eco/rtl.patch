@@ -17,7 +17,7 @@ Late change: saturating coherent sums and sticky per-slot overflow flags in the 
  (
    input  logic        clk,
    input  logic        core_rst_n,
-@@ -17,7 +22,7 @@
+@@ -18,7 +23,7 @@
    output logic        acc_enable,
    output logic        acc_write,
    output logic [8:0]  acc_address,
@@ -26,7 +26,7 @@ Late change: saturating coherent sums and sticky per-slot overflow flags in the 
    output logic [63:0] acc_write_mask,
    input  logic [63:0] acc_read_data,
    output logic        hist_enable,
-@@ -42,6 +47,7 @@
+@@ -43,6 +48,7 @@
  );
  
    localparam int LAST_STEP = 8;
@@ -34,7 +34,7 @@ Late change: saturating coherent sums and sticky per-slot overflow flags in the 
  
    function automatic logic signed [21:0] signed_part(input logic signed [19:0] value, input logic invert);
      return invert ? -22'(value) : 22'(value);
-@@ -99,6 +105,10 @@
+@@ -100,6 +106,10 @@
    logic [63:0] hist_word;
    logic [63:0] pred_word;
  
@@ -45,7 +45,7 @@ Late change: saturating coherent sums and sticky per-slot overflow flags in the 
    logic [3:0]  host_region;
    logic        host_memory;
    logic [1:0]  host_source;
-@@ -121,6 +131,7 @@
+@@ -122,6 +132,7 @@
    assign host_source = (host_region == REGION_ACC) ? 2'd0 : (host_region == REGION_HIST) ? 2'd1 : 2'd2;
    assign host_register = (host_region == REGION_REGS) && (host_address[19:8] == 12'd0);
    assign host_config = host_register && (host_address[7:0] == REG_ACC_CONFIG);
@@ -53,7 +53,7 @@ Late change: saturating coherent sums and sticky per-slot overflow flags in the 
  
    always_ff @(posedge clk or negedge core_rst_n) begin
      if (!core_rst_n) begin
-@@ -279,15 +290,20 @@
+@@ -280,15 +291,20 @@
    logic [63:0] old_word;
    logic signed [21:0] tap_sum_i;
    logic signed [21:0] tap_sum_q;
@@ -77,8 +77,17 @@ Late change: saturating coherent sums and sticky per-slot overflow flags in the 
 +  assign exact_q = 33'($signed(old_word[63:32])) + 33'(tap_sum_q);
    assign acc_write_mask = {64{1'b1}};
  
-   // The registers at the inputs of the three macros take the reset at a rising edge of clk, as the
-@@ -299,12 +315,18 @@
+   // The registers at the inputs of the three macros take the reset in operation at a rising edge of
+@@ -300,17 +316,27 @@
+       acc_write <= 1'b0;
+       acc_address <= 9'd0;
+       acc_write_data <= 64'd0;
++      write_clamp_i <= 1'b0;
++      write_clamp_q <= 1'b0;
++      write_low_i <= 1'b0;
++      write_low_q <= 1'b0;
+     end else if (!core_rst_n) begin
+       acc_enable <= 1'b0;
        acc_write <= 1'b0;
        acc_address <= 9'd0;
        acc_write_data <= 64'd0;
@@ -97,7 +106,7 @@ Late change: saturating coherent sums and sticky per-slot overflow flags in the 
        end else if (dump_busy && step >= 4'd2 && step <= 4'd4) begin
          acc_enable <= was_valid;
          acc_write <= 1'b0;
-@@ -313,13 +335,41 @@
+@@ -319,13 +345,41 @@
          acc_enable <= 1'b1;
          acc_write <= 1'b1;
          acc_address <= {live_bank, channel, write_tap};
@@ -138,9 +147,9 @@ Late change: saturating coherent sums and sticky per-slot overflow flags in the 
 +  end
 +
    // History port: one masked write of the raw prompt per dump
-   always_ff @(posedge clk) begin
-     if (!core_rst_n) begin
-@@ -384,8 +434,8 @@
+   always_ff @(posedge clk or negedge test_rst_n) begin
+     if (!test_rst_n) begin
+@@ -401,8 +455,8 @@
      if (host_register) begin
        case (host_address[7:0])
          REG_ACC_VALID: register_value = finished_valid;
@@ -153,16 +162,16 @@ Late change: saturating coherent sums and sticky per-slot overflow flags in the 
        endcase
 --- a/rtl/corr_core.sv
 +++ b/rtl/corr_core.sv
-@@ -582,7 +582,7 @@
+@@ -586,7 +586,7 @@
    logic [63:0] pred_write_mask;
    logic [63:0] pred_read_data;
  
 -  accumulation_unit u_accumulation_unit (
 +  accumulation_unit #(.LANES(LANES)) u_accumulation_unit (
      .clk             (clk),
+     .test_rst_n      (test_rst_n),
      .core_rst_n      (core_rst_n),
-     .dump_valid      (lane_dump_valid[LANES - 1]),
-@@ -594,7 +594,7 @@
+@@ -599,7 +599,7 @@
      .acc_enable      (acc_enable),
      .acc_write       (acc_write),
      .acc_address     (acc_address),

@@ -8,6 +8,7 @@ module accumulation_unit
 (
   input  logic        clk,
   input  logic        core_rst_n,
+  input  logic        test_rst_n,
   input  logic        dump_valid,
   input  dump_t       dump_record,
   output logic        dump_take,
@@ -290,11 +291,16 @@ module accumulation_unit
   assign new_q = old_word[63:32] + 32'(tap_sum_q);
   assign acc_write_mask = {64{1'b1}};
 
-  // The registers at the inputs of the three macros take the reset at a rising edge of clk, as the
-  // macros sample them, and not at once: a macro's inputs change only at its clock edge, and an
-  // access in flight completes.
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+  // The registers at the inputs of the three macros take the reset in operation at a rising edge of
+  // clk, as the macros sample them, and not at once: a macro's inputs change only at its clock
+  // edge, and an access in flight completes. In test mode rst_n clears them at once, as every flop.
+  always_ff @(posedge clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      acc_enable <= 1'b0;
+      acc_write <= 1'b0;
+      acc_address <= 9'd0;
+      acc_write_data <= 64'd0;
+    end else if (!core_rst_n) begin
       acc_enable <= 1'b0;
       acc_write <= 1'b0;
       acc_address <= 9'd0;
@@ -321,8 +327,14 @@ module accumulation_unit
   end
 
   // History port: one masked write of the raw prompt per dump
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      hist_enable <= 1'b0;
+      hist_write <= 1'b0;
+      hist_address <= 9'd0;
+      hist_write_data <= 64'd0;
+      hist_lanes <= 4'd0;
+    end else if (!core_rst_n) begin
       hist_enable <= 1'b0;
       hist_write <= 1'b0;
       hist_address <= 9'd0;
@@ -352,8 +364,13 @@ module accumulation_unit
   // Prediction port: words epoch_a and epoch_b, the second only if it differs
   assign pred_write_mask = {64{1'b1}};
 
-  always_ff @(posedge clk) begin
-    if (!core_rst_n) begin
+  always_ff @(posedge clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      pred_enable <= 1'b0;
+      pred_write <= 1'b0;
+      pred_address <= 10'd0;
+      pred_write_data <= 64'd0;
+    end else if (!core_rst_n) begin
       pred_enable <= 1'b0;
       pred_write <= 1'b0;
       pred_address <= 10'd0;

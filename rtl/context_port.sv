@@ -8,6 +8,7 @@ module context_port #(
 ) (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             test_rst_n,
 
   input  logic             ctx_request,
   input  logic             host_write,
@@ -129,10 +130,17 @@ module context_port #(
     end
   end
 
-  // Memory inputs. The reset clears them at a rising edge of clk, as the macro samples them, and not
-  // at once: the macro's inputs change only at its clock edge, and an access in flight completes.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // Memory inputs. In operation the reset clears them at a rising edge of clk, as the macro samples
+  // them, and not at once: the macro's inputs change only at its clock edge, and an access in
+  // flight completes. In test mode rst_n clears them at once, as every flop.
+  always_ff @(posedge clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      sram_enable     <= 1'b0;
+      sram_write      <= 1'b0;
+      sram_address    <= '0;
+      sram_write_data <= '0;
+      sram_write_mask <= '0;
+    end else if (!rst_n) begin
       sram_enable     <= 1'b0;
       sram_write      <= 1'b0;
       sram_address    <= '0;

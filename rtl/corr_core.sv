@@ -49,6 +49,7 @@ module corr_core
   // Resets
   logic core_rst_n;
   logic core_xing_rst_n;
+  logic test_rst_n;
   logic fe_rst_n;
   logic fe_xing_rst_n;
   logic spi_rst_n;
@@ -66,6 +67,7 @@ module corr_core
     .core_reset_request (core_reset_request),
     .fe_reset           (fe_reset),
     .core_rst_n         (core_rst_n),
+    .test_rst_n         (test_rst_n),
     .core_xing_rst_n    (core_xing_rst_n),
     .fe_rst_n           (fe_rst_n),
     .fe_xing_rst_n      (fe_xing_rst_n),
@@ -244,6 +246,7 @@ module corr_core
 
   sample_buffer u_sample_buffer (
     .clk             (clk),
+    .test_rst_n      (test_rst_n),
     .rst_n           (core_rst_n),
     .xing_rst_n      (core_xing_rst_n),
     .fe_word         (fe_word),
@@ -368,6 +371,7 @@ module corr_core
 
   context_port #(.LANES(LANES)) u_context_port (
     .clk             (clk),
+    .test_rst_n      (test_rst_n),
     .rst_n           (core_rst_n),
     .ctx_request     (ctx_request),
     .host_write      (host_write),
@@ -584,6 +588,7 @@ module corr_core
 
   accumulation_unit u_accumulation_unit (
     .clk             (clk),
+    .test_rst_n      (test_rst_n),
     .core_rst_n      (core_rst_n),
     .dump_valid      (lane_dump_valid[LANES - 1]),
     .dump_record     (lane_dump[LANES - 1]),

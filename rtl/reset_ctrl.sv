@@ -14,6 +14,7 @@ module reset_ctrl (
   input  logic core_reset_request,
   input  logic fe_reset,
   output logic core_rst_n,
+  output logic test_rst_n,
   output logic core_xing_rst_n,
   output logic fe_rst_n,
   output logic fe_xing_rst_n,
@@ -76,6 +77,15 @@ module reset_ctrl (
     .test_rst_n (rst_n),
     .test_mode  (test_mode),
     .rst_n_out  (core_rst_n)
+  );
+
+  // The registers at the SRAM inputs take the core reset at a rising edge of clk; in test mode
+  // rst_n clears them at once too, as every flop, and otherwise this clear stays high
+  reset_mux u_test_mux (
+    .func_rst_n (1'b1),
+    .test_rst_n (rst_n),
+    .test_mode  (test_mode),
+    .rst_n_out  (test_rst_n)
   );
 
   // SPI domain, released while no transaction runs

@@ -5,6 +5,7 @@
 module sample_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        test_rst_n,
   input  logic        xing_rst_n,
 
   input  logic [63:0] fe_word,
@@ -146,10 +147,16 @@ module sample_buffer (
   assign host_go    = sb_request && !(host_side ? side1_busy : side0_busy);
   assign sb_grant   = host_go;
 
-  // Memory inputs of both sides. The reset clears them at a rising edge of clk, as the macros sample
-  // them, and not at once: a macro's inputs change only at its clock edge, and an access completes.
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  // Memory inputs of both sides. In operation the reset clears them at a rising edge of clk, as the
+  // macros sample them, and not at once: a macro's inputs change only at its clock edge, and an
+  // access completes. In test mode rst_n clears them at once, as every flop.
+  always_ff @(posedge clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      sb0_enable     <= 1'b0;
+      sb0_write      <= 1'b0;
+      sb0_address    <= '0;
+      sb0_write_data <= '0;
+    end else if (!rst_n) begin
       sb0_enable     <= 1'b0;
       sb0_write      <= 1'b0;
       sb0_address    <= '0;
@@ -169,8 +176,13 @@ module sample_buffer (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
+  always_ff @(posedge clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      sb1_enable     <= 1'b0;
+      sb1_write      <= 1'b0;
+      sb1_address    <= '0;
+      sb1_write_data <= '0;
+    end else if (!rst_n) begin
       sb1_enable     <= 1'b0;
       sb1_write      <= 1'b0;
       sb1_address    <= '0;
