@@ -70,14 +70,14 @@ tb-poppy:
 tb-signoff:
 	signoff run signoff/wabash_corr.toml --only design,bench --out $(TB_DIR)/so
 
-# The SRAM wrappers' assertion must fail on a copy whose context-port memory inputs take the reset
-# asynchronously again: the reset_sweep run then changes them away from a rising edge of clk.
+# The SRAM wrappers' assertion must fail on a copy whose context-port memory inputs take the core
+# reset asynchronously, in place of the test-mode clear: the reset_sweep run then changes them away
+# from a rising edge of clk.
 TB_BAD_DIR := $(TB_DIR)/bad
 .PHONY: sram-inputs-bad
 sram-inputs-bad:
 	rm -rf $(TB_BAD_DIR) && mkdir -p $(TB_BAD_DIR)
-	sed '/^  \/\/ Memory inputs/,/^  end/ s/^  always_ff @(posedge clk) begin/  always_ff @(posedge clk or negedge rst_n) begin/' \
-	  rtl/context_port.sv > $(TB_BAD_DIR)/context_port.sv
+	sed '/^  \/\/ Memory inputs/,/^  end$$/ s/test_rst_n/rst_n/g' rtl/context_port.sv > $(TB_BAD_DIR)/context_port.sv
 	! cmp -s rtl/context_port.sv $(TB_BAD_DIR)/context_port.sv
 	printf '%s\n' -DFUNCTIONAL $(TB_MODELS) $(patsubst rtl/context_port.sv,$(TB_BAD_DIR)/context_port.sv,$(TB_RTL)) \
 	  $(TB_BENCH) > $(TB_BAD_DIR)/files.f
