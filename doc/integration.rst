@@ -179,8 +179,8 @@ Scan and test pins
 In operation ``test_mode``, ``scan_en`` and ``scan_in[3:0]`` are tied low, and each ``scan_out``
 pad is gated by ``test_mode``, so it stays low. For the scan shift the tester holds ``test_mode``
 and ``scan_en`` at 1 and clocks ``clk`` at 40 ns. Every scan flop then shifts on ``clk``, the
-synchronizers are bypassed and ``rst_n`` resets every flop directly, the registers at the SRAM
-inputs at a rising edge of ``clk``. The tester changes
+synchronizers are bypassed and ``rst_n`` resets every flop directly, so the tester lowers it only
+while no SRAM access is in flight. The tester changes
 ``scan_in`` and holds the functional inputs 2 ns to 10 ns after ``clk`` rises, and the chip has
 ``scan_out`` valid 10 ns before the next rising edge. The four chains of the delivered chip hold
 2,354, 2,355, 2,394 and 2,355 flops (2,354, 2,355, 2,354 and 2,355 in the frozen chip, the late change's flops joining the third),

@@ -200,20 +200,22 @@ Clocks and modes
 
 The three clocks are asynchronous. ``spi_sclk`` runs only while ``spi_cs_n`` is low. In the scan
 shift mode (``test_mode`` = 1, ``scan_en`` = 1) ``clk`` runs at 40 ns and clocks every scan flop,
-the synchronizers are bypassed and ``rst_n`` resets every flop directly, the registers at the SRAM
-inputs at a rising edge of ``clk``. In operation both test pins are 0.
+the synchronizers are bypassed and ``rst_n`` resets every flop directly. In operation both test pins
+are 0.
 
 In test mode with ``scan_en`` at 0, as in the capture cycles of a scan test, the chip works on
 ``clk`` alone and ignores ``spi_sclk`` and ``fe_clk``. The SPI port samples ``spi_io`` on the rising
-edges of ``clk`` and changes its outputs on the falling edges, and the front end samples ``fe_i`` and
-``fe_q`` on the rising edges of ``clk``. Because ``rst_n`` then takes the place of ``spi_cs_n`` high
-as the reset of the SPI bit counter and command state, each transaction follows its own ``rst_n``
-pulse. ``spi_cs_n`` falls before ``rst_n`` rises, ``rst_n`` rises while ``clk`` is high, and clock 1
-is the next rising edge of ``clk``. The pulse clears every register and restarts the front end, and
-the SRAM contents stay. The registers at the SRAM inputs take the pulse at a rising edge of ``clk``,
-at the latest at clock 1, so an SRAM access in flight when it falls completes whole. With ``clk`` at 40 ns a read of up to four words returns its data with status
-0xA5, and a write has taken effect 16 ``clk`` periods after its last clock. The front end fills side
-0 from its first sample after ``rst_n``, as after a chip reset in operation.
+edges of ``clk`` and changes its outputs on the falling edges, and the front end samples ``fe_i``
+and ``fe_q`` on the rising edges of ``clk``. Because ``rst_n`` then takes the place of ``spi_cs_n``
+high as the reset of the SPI bit counter and command state, each transaction follows its own
+``rst_n`` pulse. ``spi_cs_n`` falls before ``rst_n`` rises, ``rst_n`` rises while ``clk`` is high,
+and clock 1 is the next rising edge of ``clk``. The pulse clears every register and restarts the
+front end, and the SRAM contents stay. In test mode ``rst_n`` clears the registers at the SRAM
+inputs at once, so the tester lowers it only while no SRAM access is in flight: 16 ``clk`` periods
+or more after the last clock of the transaction before. With ``clk`` at 40 ns a read of up to four
+words returns its data with status 0xA5, and a write has taken effect 16 ``clk`` periods after its
+last clock. The front end fills side 0 from its first sample after ``rst_n``, as after a chip reset
+in operation.
 
 Front end
 ---------
@@ -847,8 +849,8 @@ Resets
      - Leaves alone
      - Minimum length
    * - ``rst_n`` low
-     - every flop, asynchronously, but the registers at the SRAM inputs, which clear at the next
-       rising edge of ``clk``
+     - every flop, asynchronously, but in operation the registers at the SRAM inputs, which clear
+       at the next rising edge of ``clk``
      - SRAM contents; an SRAM access in flight completes whole
      - 100 ns; the first transaction may start 200 ns after ``rst_n`` rises
    * - ``RESET.CORE_RESET``
@@ -874,4 +876,4 @@ interrupt is low. A request that is in flight when a core reset ends is acknowle
 during a pass loses that pass's dumps and leaves its slots' context words as they were loaded.
 After a core reset the first complete block fills side 0. After a front-end reset alone the
 filling side starts again at address 0 with the next first word. In scan mode the synchronizers are bypassed and
-``rst_n`` resets every flop directly, the registers at the SRAM inputs at a rising edge of ``clk``.
+``rst_n`` resets every flop directly.

@@ -157,18 +157,20 @@ cleared by ``rst_n`` alone. In test mode every synchronizer is bypassed. The res
 minimum lengths is in interface.rst.
 
 The registers that drive the SRAM inputs (enable, write, address, data and mask of all six macros,
-and the late change's clamp flags in front of ``u_acc``) take the reset only at a rising edge of
-``clk``, as the macros sample them, at all three levels; the grade's gated banks there open their
-clocks while the reset is low. An asynchronous clear of them would change a macro's inputs inside
-its setup and hold window whenever ``rst_n`` fell just before an edge, and the access in flight
-could then be skipped, cut short or written to another word. An assertion in each ``sram_*`` wrapper
-fails any run in which an input changes at another time while an access is at the pins or begins.
-The logic in front of these registers still takes ``rst_n`` at once, so a reset that falls within
-the spread of its own arrival at a bank's registers before an edge can let that edge register part
-of the reset's idle state and part of the access that was coming; the chance is that spread's share
-of the 9.433 ns period at each ``rst_n`` during traffic, and only a reset asserted in step with
-``clk`` across the whole domain would remove it, which the architecture's asynchronous reset rules
-out.
+and the late change's clamp flags in front of ``u_acc``) take the reset in operation only at a
+rising edge of ``clk``, as the macros sample them, at all three levels; the grade's gated banks
+there open their clocks while the reset is low. An asynchronous clear of them would change a macro's
+inputs inside its setup and hold window whenever ``rst_n`` fell just before an edge, and the access
+in flight could then be skipped, cut short or written to another word. In test mode ``rst_n`` clears
+them at once, as every flop, through a kit multiplexer that holds that clear high in operation, so
+that a scan load starts from known values; the tester keeps ``rst_n`` high while an access is in
+flight. An assertion in each ``sram_*`` wrapper fails any run in which an input changes at another
+time while an access is at the pins or begins. The logic in front of these registers still takes
+``rst_n`` at once, so a reset that falls within the spread of its own arrival at a bank's registers
+before an edge can let that edge register part of the reset's idle state and part of the access that
+was coming; the chance is that spread's share of the 9.433 ns period at each ``rst_n`` during
+traffic, and only a reset asserted in step with ``clk`` across the whole domain would remove it,
+which the architecture's asynchronous reset rules out.
 
 Block schedule
 --------------
