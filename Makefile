@@ -75,6 +75,8 @@ GDS_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef 
   $(addsuffix .lef,$(SRAM_MASTERS)))
 GDS_CELLS := $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds \
   $(addsuffix .gds,$(SRAM_MASTERS)))
+# 1: Metal1 fill bars may go into the core's filler cells (flow/gds.py, fill step)
+M1_FILL_IN_FILLERS ?= 0
 DIE_SIDE = $$(awk '/^DIEAREA/ {print $$7 / 1000}' $(1)/6_final.def)
 
 gds: $(GDS_DIR)/$(GDS_NAME).gds $(GDS_DIR)/$(GDS_NAME).png
@@ -90,7 +92,7 @@ define gds_stream
 	$(KIT_LAYOUT) -r $(KIT_SCRIPTS)/sealring.py -rd width=$(call DIE_SIDE,$(1)) -rd height=$(call DIE_SIDE,$(1)) \
 	  -rd input=$(2)/steps/merged.gds -rd output=$(2)/steps/sealed.gds > $(2)/steps/sealring.log 2>&1 \
 	  || { tail -5 $(2)/steps/sealring.log; exit 1; }; \
-	klayout -zz -r flow/gds.py -rd step=fill -rd gds_file=$(2)/steps/sealed.gds \
+	klayout -zz -r flow/gds.py -rd step=fill -rd gds_file=$(2)/steps/sealed.gds -rd m1_in_fillers=$(M1_FILL_IN_FILLERS) \
 	  -rd output=$(2)/steps/tiles.gds > $(2)/steps/tiles.log 2>&1 || { tail -5 $(2)/steps/tiles.log; exit 1; }; \
 	$(KIT_LAYOUT) -r $(KIT_SCRIPTS)/filler.py -rd output_file=$(2)/steps/filled.gds -rd no_activ \
 	  $(2)/steps/tiles.gds > $(2)/steps/filler.log 2>&1 || { tail -5 $(2)/steps/filler.log; exit 1; }; \

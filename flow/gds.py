@@ -1,6 +1,6 @@
 # GDS steps in the layout tool's batch mode: klayout -zz -r flow/gds.py -rd step=STEP ...
 #   merge:   -rd def_file= -rd lef_files= -rd gds_files= -rd tech_file= -rd output=
-#   fill:    -rd gds_file= -rd output=
+#   fill:    -rd gds_file= -rd output= [-rd m1_in_fillers=1]
 #   picture: -rd gds_file= -rd layer_file= -rd output=
 # Lists are separated by spaces.
 
@@ -94,18 +94,26 @@ def fill():
     if inner.is_empty():
         fail("no room inside the seal ring")
 
-    # Cells, macros and pads with their wells and implants: every instance but vias
+    # Cells, macros and pads with their wells and implants: every instance but vias. With
+    # m1_in_fillers=1 the core's filler cells, which hold Metal1 only in their supply rails, stay
+    # open to Metal1 bars: a core with wide stretches of filler, as the grade's freeze core, left
+    # an 800 um window 0.07 % short of Metal1's 25 % otherwise.
     cells = db.Region()
+    logic = db.Region()
     blocks = db.Region()
+    open_fillers = globals().get("m1_in_fillers", "0") == "1"
     for instance in top.each_inst():
         name = instance.cell.name
         if name.startswith("VIA") or name == "sealring":
             continue
         cells.insert(instance.bbox())
+        if not (open_fillers and name.startswith("sg13g2_fill_")):
+            logic.insert(instance.bbox())
         if not name.startswith("sg13g2_") or name.startswith("sg13g2_IOPad") or name.startswith("sg13g2_Filler") \
                 or name.startswith("sg13g2_Corner"):
             blocks.insert(instance.bbox())
     cells.merge()
+    logic.merge()
     blocks.merge()
 
     # A 7 x 5 um tile: a 3.4 um Activ square and a 1.4 um GatPoly bar 1.1 um beside it
@@ -135,7 +143,7 @@ def fill():
         # cut whichever way holds more of them.
         room = inner - blocks.sized(int(1 * um)) - metal.sized(int(0.2 * um))
         if layer == 8:
-            room -= cells.sized(int(1 * um))
+            room -= logic.sized(int(1 * um))
         width, long, short = 0.6, 2.6, 1.0
         size = (width, long) if upright else (long, width)
         bar = pattern(f"wabash_fill_metal_{layer}", [((layer, 22), (0.25, 0.25, 0.25 + size[0], 0.25 + size[1]))])
