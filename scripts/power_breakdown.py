@@ -132,7 +132,8 @@ def elaborate(sources, kit, folder):
     with open(script, "w") as stream:
         for path in libraries:
             stream.write(f"read_liberty -lib {path}\n")
-        stream.write(f"read_slang --top {sources['top']} {' '.join(sources['rtl'])}\n")
+        # The structure alone: the SRAM wrappers' assertion samples values that no netlist holds
+        stream.write(f"read_slang --ignore-assertions --top {sources['top']} {' '.join(sources['rtl'])}\n")
         stream.write(f"hierarchy -top {sources['top']}\nproc\nflatten\nopt_clean\nwrite_json {flat}\n")
     run_tool(["yosys", "-q", "-s", script], os.path.join(folder, "elaborate.log"), what="yosys")
     module = json.load(open(flat))["modules"][sources["top"]]
