@@ -74,6 +74,9 @@ set sram_max_lead 1e30
 if {[info exists ::env(SRAM_MAX_LEAD)]} {
   set sram_max_lead $::env(SRAM_MAX_LEAD)
 }
+# A delay in front of an SRAM that would leave less than this lead comes out again: the routes
+# moved one lead by 0.03 ns, from 0.017 ns on placement wires to 0.013 ns behind its read registers
+set sram_min_lead 0.05
 
 proc driver_pin {net} {
   return [get_pins -quiet -of_objects $net -filter "direction==output"]
@@ -155,15 +158,13 @@ foreach sram [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] {
   }
   set before [arrival $clock_pin]
   if {$before < $first - $sram_max_lead} {
-    # A buffer that would leave less than 5 ps of lead comes out again; once routed and extracted,
-    # the lead came out as large or larger
     set delays 0
     while {[arrival $clock_pin] < $first - $sram_max_lead && $delays < 8} {
       set feed [get_nets -of_objects $clock_pin]
       set delay [insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $clock_pin -buffer_name sram_clock_delay \
         -net_name sram_clock_delay]
       estimate_parasitics -placement
-      if {[arrival $clock_pin] <= $first - 0.005} {
+      if {[arrival $clock_pin] <= $first - $sram_min_lead} {
         incr delays
         continue
       }
@@ -178,18 +179,24 @@ foreach sram [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] {
       break
     }
 
-    # Finer steps: the buffer that drives the SRAM one size smaller at a time
+    # Finer steps: the buffer that drives the SRAM one size smaller at a time, down to the kit's
+    # smallest buffer where it drives the SRAM alone
     set downsized 0
     while {[arrival $clock_pin] < $first - $sram_max_lead} {
-      set driver [get_cells -of_objects [driver_pin [get_nets -of_objects $clock_pin]]]
+      set feed [get_nets -of_objects $clock_pin]
+      set driver [get_cells -of_objects [driver_pin $feed]]
       set size [get_property $driver ref_name]
-      set step [lsearch $clock_buffers $size]
+      set sizes $clock_buffers
+      if {[llength [get_pins -of_objects $feed -filter "direction==input"]] == 1} {
+        set sizes [linsert $clock_buffers 0 sg13g2_buf_1]
+      }
+      set step [lsearch $sizes $size]
       if {$step <= 0} {
         break
       }
-      replace_cell $driver [lindex $clock_buffers [expr {$step - 1}]]
+      replace_cell $driver [lindex $sizes [expr {$step - 1}]]
       estimate_parasitics -placement
-      if {[arrival $clock_pin] > $first - 0.005} {
+      if {[arrival $clock_pin] > $first - $sram_min_lead} {
         replace_cell $driver $size
         estimate_parasitics -placement
         break
