@@ -18,19 +18,19 @@ wabash_corr,wire_length_um,3.79144e+06
 wabash_corr48,bench_pass_cycles,16368
 wabash_corr48,bench_reload_cycles,115
 wabash_corr48,bench_reload_cycles_block,23
-wabash_corr48,cell_area_um2,1.22839e+06
+wabash_corr48,cell_area_um2,1.22814e+06
 wabash_corr48,core_area_um2,4.36965e+06
 wabash_corr48,die_area_um2,7.93549e+06
 wabash_corr48,excepted_endpoints,25592
 wabash_corr48,exceptions,26
-wabash_corr48,hold_slack_ns,0.045291
+wabash_corr48,hold_slack_ns,0.072735
 wabash_corr48,max_delays_ns,135.956
 wabash_corr48,period_ns,9.433
-wabash_corr48,power_mw,15.0129
-wabash_corr48,setup_slack_ns,0.276353
+wabash_corr48,power_mw,15.006
+wabash_corr48,setup_slack_ns,0.262929
 wabash_corr48,synth_cells,50239
 wabash_corr48,timed_endpoints,67571
-wabash_corr48,wire_length_um,3.94016e+06
+wabash_corr48,wire_length_um,3.93947e+06
 wabash_corr_eco,bench_pass_cycles,16368
 wabash_corr_eco,bench_reload_cycles,115
 wabash_corr_eco,bench_reload_cycles_block,19
