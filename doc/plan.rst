@@ -845,23 +845,24 @@ is idle, so a held tick must not move the code state.
 Clock tree and scan
 ^^^^^^^^^^^^^^^^^^^
 
-The grade is placed freely, so a bank's registers may spread across much of the core (a lane's
-dump record over about 1.4 mm). After global placement, a gate whose registers spread over more
-than 700 um in either direction is copied, one copy for each 700 um square that holds at least
-eight of them, and each copy sits among its own registers; squares with fewer join the nearest
-larger one. This split 28 gates into 55 more copies, so the design has 159 gate cells, and each
-gated subtree stays local. The copies are made before repair, so that their enable and ``scan_en``
-nets get buffered like any other. The tree builder then balances the gated subtrees against the
-ungated branches and the SRAMs. The gated branches end about 0.2 ns after the plain ones, and the
-SRAMs, which the tree clocks ahead of their read registers on purpose, then set the skew. So an
-SRAM that leads its read registers by more than 0.10 ns gets a buffer ahead of its clock pin after
-the tree is built, as long as 5 ps of lead remain, and once more after detailed routing on the
-extracted wires, where one buffer (about 0.13 ns) must leave 20 ps; the changed nets are then
-routed again. The stitch also keeps a scan shift from going straight between an ``fe_clk`` and an
-``spi_sclk`` flop, since no constraint relates those two clocks, and the route stage repairs slew
-once more on the global routes. These settings (``GATE_SPLIT_SPAN``, ``SRAM_MAX_LEAD`` and
-``ROUTE_REPAIR_DESIGN``) are the grade's own, and the stitch change moves nothing in the frozen
-chip, so the frozen chip and the ECO build as before.
+The grade is placed freely, so a bank's registers may spread across much of the core (a lane's dump
+record over about 1.4 mm). After global placement, a gate whose registers spread over more than 700
+um in either direction is copied, one copy for each 700 um square that holds at least eight of them,
+and each copy sits among its own registers; squares with fewer join the nearest larger one. This
+split 28 gates into 55 more copies, so the design has 159 gate cells, and each gated subtree stays
+local. The copies are made before repair, so that their enable and ``scan_en`` nets get buffered
+like any other. The tree builder then balances the gated subtrees against the ungated branches and
+the SRAMs. The gated branches end about 0.2 ns after the plain ones, and the SRAMs, which the tree
+clocks ahead of their read registers on purpose, then set the skew. So an SRAM that leads its read
+registers by more than 0.10 ns gets a buffer ahead of its clock pin after the tree is built, as long
+as 50 ps of lead remain, or else its own leaf buffer one size smaller at a time, down to the kit's
+smallest where that buffer drives the SRAM alone, with the same 50 ps; and once more after detailed
+routing on the extracted wires, where one buffer (about 0.13 ns) must leave 20 ps; the changed nets
+are then routed again. The stitch also keeps a scan shift from going straight between an ``fe_clk``
+and an ``spi_sclk`` flop, since no constraint relates those two clocks, and the route stage repairs
+slew once more on the global routes. These settings (``GATE_SPLIT_SPAN``, ``SRAM_MAX_LEAD``,
+``ROUTE_REPAIR_DESIGN`` and the Metal1 fill in filler cells) are the grade's own, and the stitch
+change moves nothing in the frozen chip, so the frozen chip and the ECO build as before.
 
 Every gate takes ``scan_en`` on its test enable, so shift mode clocks every flop, and the four
 chains of 2,777 flops are stitched by placement as before, the inverted-clock SPI flops first.

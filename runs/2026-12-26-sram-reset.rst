@@ -76,8 +76,11 @@ In the working checkout, with ``build/`` a link to a folder under ``/var/cache``
 after another with the project's scripts after each. The frozen chip and the ECO ended there. The
 grade's sign-off failed the density rule M1Fil.h in one window (below); at commit ``436ab19``, which
 changes only the grade's GDS fill, ``make derivative-gds`` wrote its GDS again from the same routed
-DEF, and ``make derivative-signoff SIGNOFF_FLAGS="--record -j 14"`` judged it (07:53 to 08:31). The
-machine ran nothing else during the sign-offs but short looks at the logs.
+DEF, and ``make derivative-signoff SIGNOFF_FLAGS="--record -j 14"`` judged it (07:53 to 08:31). Its
+clock report failed (below); at commit ``b9e7634`` the grade's tree, routes and GDS were built
+again from its placement and the same command judged them (09:10 to 09:49). The machine ran
+nothing else during the sign-offs but short looks at the logs; the CI run of ``dd3db99``, the
+grade's checks on its second GDS and the tree trials ran between them.
 
 Layout
 ------
@@ -96,7 +99,7 @@ Layout
    * - Placement, clock tree, routing, final (s)
      - 13, 44, 30, 5
      - ECO script 89
-     - 14, 63, 53, 5
+     - 14, 63, 53, 5; tree, routing, final again 67, 47, 5
    * - GDS with pad ring, seal ring and fill (s, three side by side)
      - 518
      - 493
@@ -104,7 +107,8 @@ Layout
    * - ``6_final.def`` MD5
      - ``053ada1091c0f523d335c01fb069f998``
      - ``607358425b05e3e9904a39b44427508f``
-     - ``579ef43f5e914bd5c64833ca5f33081e``
+     - ``579ef43f5e914bd5c64833ca5f33081e``, then ``4469519adadc46b2083a15e85096d1e2`` with the
+       tree stage of ``b9e7634``
 
 The ECO added 591 cells from the patched netlist's cones, 5 clock leaf buffers and 198 repair cells
 (162 for setup and design rules, 36 for hold), 795 in all by sign-off's count, and removed 292; it
@@ -120,6 +124,7 @@ Sign-off
    SIGNOFF OPEN wabash_corr_eco (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
    SIGNOFF FAIL wabash_corr48 (not signed off): 27 passed; failed: drc; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
    SIGNOFF OPEN wabash_corr48 (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN wabash_corr48 (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
 
 The grade's first GDS failed one density rule: M1Fil.h, Metal1 and its fill at 24.931% of the 800
 x 800 um window from (400, 800) to (1,200, 1,600) against 25%, 441 um2 short. The window holds
@@ -127,7 +132,8 @@ x 800 um window from (400, 800) to (1,200, 1,600) against 25%, 441 um2 short. Th
 its Metal1 bars 1 um from every cell. With ``DERIVATIVE_M1_FILL_IN_FILLERS`` the bars may go into
 filler cells (495,440 long bars against 350,047), and the second sign-off passed DRC.
 
-In the end each level failed only the ``spi_io`` capacitance items that ``signoff/pending`` lists.
+The three grade lines are its first GDS, its second GDS and its layout with the new tree stage. In
+the end each level failed only the ``spi_io`` capacitance items that ``signoff/pending`` lists.
 The project's scripts after each sign-off:
 
 - frozen chip: ``scan-shift``, ``xprop``, ``clock-report``, ``port-nets``, ``port-drive`` (OPEN on
@@ -135,24 +141,33 @@ The project's scripts after each sign-off:
 - ECO: ``eco-removed`` (292 cells) and ``eco-checks`` (scan shift, four-state run, clock report,
   utilization, strap current, ECO places, equivalence of the routed ECO netlist with the patched
   RTL, views) passed;
-- grade: ``derivative-checks`` passed the scan shift (4 x 2,777 flops), the four-state run, port
-  nets and drive, views, utilization, strap current, the floorplan check, equivalence of the routed
-  netlist with the RTL and the pad list, and failed two: the clock report (below) and the power
-  breakdown, whose elaboration of the RTL stopped at the wrappers' assertion. Commit ``dd3db99``
-  elaborates with assertions ignored, and ``make derivative-checks`` on the same database then
-  passed every script again but the clock report, the breakdown among them: 16.074 mW against
-  sign-off's 15.013 mW (+7.1%; +7.5% in run release-1.2).
+- grade, second GDS: ``derivative-checks`` passed the scan shift (4 x 2,777 flops), the
+  four-state run, port nets and drive, views, utilization, strap current, the floorplan check,
+  equivalence of the routed netlist with the RTL and the pad list, and failed two: the clock report
+  (below) and the power breakdown, whose elaboration of the RTL stopped at the wrappers' assertion.
+  Commit ``dd3db99`` elaborates with assertions ignored, and ``make derivative-checks`` on the same
+  database then passed every script but the clock report, the breakdown among them (16.074 mW
+  against sign-off's 15.013 mW);
+- grade with the new tree stage: every script of ``derivative-checks`` passed, the clock report
+  among them (insertion 2.399 ns, skew 0.589 ns, every SRAM ahead of its read registers), and the
+  power breakdown read 16.068 mW against sign-off's 15.006 mW (+7.1%; +7.5% in run release-1.2).
 
-The grade's clock report, on extracted wires at the slow corner: insertion 2.391 ns, skew 0.611 ns
+The clock report of the grade's first tree, on extracted wires at the slow corner: insertion
+2.391 ns, skew 0.611 ns
 against the specification's 0.6 ns (earliest ``u_ctx`` at 1.780 ns with early derates, latest a
 lane's gated dump registers at 2.391 ns), and ``u_hist`` clocked at 2.144 ns, 13 ps after its first
 read register (2.131 ns). The tree stage had left ``u_hist`` 17 ps ahead on placement wires after a
-delay buffer, and the routes moved it; the route stage only delays SRAMs that lead by too much.
-A tree stage that takes out any delay leaving less than 50 ps of lead, and tries one small buffer
-where a large one takes too much, was run on the same placement: every SRAM then led its read
-registers (by 47 to 145 ps after routing), but ``u_hist`` and ``u_ctx`` kept leads above the 0.10 ns
-aim and the skew came out at 0.613 ns (``u_hist`` early at 1.784 ns, latest 2.397 ns). It was not
-taken; the miss stays open as ``grade-clock-skew`` in ``signoff/pending``.
+delay buffer, and the routes moved it; ``u_ctx``, whose own leaf buffer was already the smallest of
+the tree's sizes, kept 0.124 ns of lead over the 0.10 ns aim and set the earliest arrival. Two
+trials of the tree stage ran on the same placement in a folder of their own. Keeping 50 ps of lead
+after any delay, with one small buffer in series where a large one took too much, made every SRAM
+lead but gave 0.613 ns of skew (``u_hist`` then early at 1.784 ns, 0.145 ns ahead). Keeping 50 ps
+of lead and letting a leaf buffer that drives an SRAM alone step down to ``sg13g2_buf_1`` gave
+leads of 0.090 ns (``u_ctx``) and 0.096 ns (``u_hist``); the route stage delayed ``u_sb0`` and
+``u_sb1`` once more, and the report passed at 2.399 ns of insertion and 0.589 ns of skew. Commit
+``b9e7634`` takes the second. The frozen chip's tree stage, which gives no ``SRAM_MAX_LEAD``, wrote
+the same DEF with it (``053ada10...``) in a folder of its own, so the frozen chip's and the ECO's
+sign-offs stand; the grade's layout from its placement again gave the trial's DEF.
 
 .. list-table::
    :header-rows: 1
@@ -164,19 +179,19 @@ taken; the miss stays open as ``grade-clock-skew`` in ``signoff/pending``.
    * - Setup, slow (``func``, ``shift``)
      - +0.524, +0.965 ns
      - +0.528, +0.958 ns
-     - +0.751, +0.276 ns
+     - +0.765, +0.263 ns
    * - Hold, fast
      - +0.065 ns
      - +0.065 ns
-     - +0.045 ns
+     - +0.073 ns
    * - ``make clock-report`` (extracted wires): insertion, skew
      - 1.935, 0.497 ns
      - 1.949, 0.504 ns
-     - 2.391, **0.611 ns** (limit 0.6)
+     - 2.399, 0.589 ns (2.391, 0.611 ns with the first tree)
    * - Sign-off's ``clock_latency_ns``, ``clock_skew_ns``
      - 1.925, 0.508 ns
      - 1.934, 0.506 ns
-     - 2.293, 0.515 ns
+     - 2.300, 0.511 ns
    * - Power, ``workload``, typical
      - 36.51 mW
      - 36.84 mW
@@ -188,7 +203,7 @@ taken; the miss stays open as ``grade-clock-skew`` in ``signoff/pending``.
    * - Strap current, worst J/Jmax
      - 0.119 (VSS, Metal1)
      - 0.120 (VSS, Metal1)
-     - 0.086 (VSS, Metal1)
+     - 0.093 (VSS, Metal1)
    * - Utilization, routed
      - 55.9%
      - 56.1%
@@ -196,7 +211,7 @@ taken; the miss stays open as ``grade-clock-skew`` in ``signoff/pending``.
    * - Cell area
      - 1,084,378 um2
      - 1,090,681 um2
-     - 1,228,389 um2
+     - 1,228,142 um2
    * - Coverage (lines, branches); mutants (all, control)
      - 99.7%, 99.3%; 86.7%, 80%
      - 99.7%, 99.3%; 90%, 80%
@@ -204,11 +219,11 @@ taken; the miss stays open as ``grade-clock-skew`` in ``signoff/pending``.
    * - Bench runs' simulation time
      - 13.6 s
      - 15.9 s
-     - 41.4 s (noted over 40 s)
+     - 43.0 s (noted over 40 s)
    * - DRC markers, LVS
      - 0, clean
      - 0, clean
-     - 0 (second GDS), clean
+     - 0 (after the fill's mend), clean
 
 ``--record`` rewrote ``runs/signoff.csv`` with these runs' figures.
 

@@ -240,14 +240,15 @@ is the gated grade's GDS picture (``make runs/grade48_power_layout.png``).
      - 0 router markers, 0 DRC markers
      - 1,090,950 / 1,097,645 / 1,219,582
    * - `sram-reset <2026-12-26-sram-reset.rst>`_
-     - ``b78c986`` (frozen chip, ECO), ``436ab19`` (grade)
+     - ``b78c986`` (frozen chip, ECO), ``b9e7634`` (grade)
      - the SRAM input registers' reset at a clock edge at all three levels: new layouts, GDS, whole
        sign-off of each with the scripts: all three ``SIGNOFF OPEN`` on the ``spi_io`` rows alone
-       (28, 29 and 28 passed) after the grade's Metal1 fill in filler cells; every script passing
-       but the grade's clock report (skew 0.611 ns against 0.6 ns); grade power 15.01 mW
-     - +0.524 / +0.528 / +0.276 (``shift``)
+       (28, 29 and 28 passed) and every script passing, after the grade's Metal1 fill in filler
+       cells and its SRAM clock steps in the tree stage (skew 0.611 to 0.589 ns); grade power
+       15.01 mW
+     - +0.524 / +0.528 / +0.263 (``shift``)
      - 0
-     - +0.065 / +0.065 / +0.045
+     - +0.065 / +0.065 / +0.073
      - 0 after detailed routing
-     - 0 router markers, 0 DRC markers (grade after its second GDS)
-     - 1,084,378 / 1,090,681 / 1,228,389
+     - 0 router markers, 0 DRC markers (grade after the fill's mend)
+     - 1,084,378 / 1,090,681 / 1,228,142
