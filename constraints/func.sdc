@@ -73,7 +73,10 @@ set_output_delay -clock clk -max 2.0 [get_ports {scan_out[*]}]
 set_output_delay -clock clk -min 0.0 [get_ports {scan_out[*]}]
 
 # Asynchronous ports
-# rst_n asserts at once and is released through a synchronizer in each domain
+# rst_n is sampled by the clk domain's reset synchronizer, and clears the front-end domain at once
+# ahead of that domain's release synchronizer. The zero input delay only gives the timer a launch
+# clock; the maximum delay is the bound.
+set_input_delay -clock clk 0.0 [get_ports rst_n]
 set_max_delay 9.433 -ignore_clock_latency -from [get_ports rst_n]
 # rst_n has no hold relation to any clock
 set_false_path -hold -from [get_ports rst_n]

@@ -53,19 +53,22 @@ module fe_capture (
     end
   end
 
-  // Held word and toggle
+  // Held word, without reset. rst_n clears this domain at once, and the core may be taking the
+  // word into an SRAM write at that moment; the core reads it only after a toggle.
+  always_ff @(posedge fe_clk) begin
+    if (word_done) begin
+      fe_word  <= {sample, packed_samples};
+      fe_first <= (word_index == '0);
+    end
+  end
+
+  // Toggle
   always_ff @(posedge fe_clk or negedge fe_xing_rst_n) begin
     if (!fe_xing_rst_n) begin
-      fe_word    <= '0;
-      fe_first   <= 1'b0;
       word_ready <= 1'b0;
       fe_toggle  <= 1'b0;
     end else begin
       word_ready <= word_done;
-      if (word_done) begin
-        fe_word  <= {sample, packed_samples};
-        fe_first <= (word_index == '0);
-      end
       if (word_ready) begin
         fe_toggle <= !fe_toggle;
       end

@@ -1,5 +1,7 @@
-// Makes the reset of each clock domain from the rst_n pad and the two host reset bits. Every
-// domain asserts its reset as soon as rst_n falls and releases it through a two-flop synchronizer.
+// Makes the reset of each clock domain from the rst_n pad and the two host reset bits. The clk
+// domain takes rst_n through a two-flop synchronizer both ways, so that its reset starts and ends
+// just after a rising edge of clk; the front-end domain asserts its reset as soon as rst_n falls and
+// releases it through a synchronizer.
 // The core soft reset runs exactly 64 clk cycles from a counter that only rst_n clears, and the SPI
 // reset is released from the clk domain while spi_cs_n is high, because spi_sclk is not running then.
 module reset_ctrl (
@@ -34,11 +36,13 @@ module reset_ctrl (
   logic       fe_reset_sync;
   logic       fe_release;
 
-  // Core domain
+  // Core domain. rst_n is sampled, not applied as a clear: a clear at an arbitrary time would reach
+  // the registers in front of the SRAM inputs at other times than the core reset, and one clock edge
+  // could then register part of an access and part of the reset.
   synchronizer u_core_reset_sync (
     .clk      (clk),
-    .rst_n    (rst_n),
-    .async_in (1'b1),
+    .rst_n    (1'b1),
+    .async_in (rst_n),
     .sync_out (core_sync_rst_n)
   );
 
