@@ -80,7 +80,7 @@ output_ns = [0.0, 10.0]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "chip reset, asserted asynchronously and released through a synchronizer in each domain"
+reason = "chip reset, sampled by a synchronizer in the clk domain both ways, asserted at once in the fe_clk domain and released there through a synchronizer"
 
 [[crossing]]
 scheme = "other"
