@@ -84,6 +84,7 @@ module corr_core
     .fe_clk        (fe_clk_muxed),
     .fe_rst_n      (fe_rst_n),
     .fe_xing_rst_n (fe_xing_rst_n),
+    .test_rst_n    (test_rst_n),
     .fe_i          (fe_i),
     .fe_q          (fe_q),
     .fe_word       (fe_word),

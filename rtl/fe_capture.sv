@@ -6,6 +6,7 @@ module fe_capture (
   input  logic        fe_clk,
   input  logic        fe_rst_n,
   input  logic        fe_xing_rst_n,
+  input  logic        test_rst_n,
   input  logic [1:0]  fe_i,
   input  logic [1:0]  fe_q,
   output logic [63:0] fe_word,
@@ -53,10 +54,14 @@ module fe_capture (
     end
   end
 
-  // Held word, without reset. rst_n clears this domain at once, and the core may be taking the
-  // word into an SRAM write at that moment; the core reads it only after a toggle.
-  always_ff @(posedge fe_clk) begin
-    if (word_done) begin
+  // Held word. In operation no reset clears it, because rst_n clears this domain at once and the
+  // core may be taking the word into an SRAM write at that moment. The core reads it only after a
+  // toggle.
+  always_ff @(posedge fe_clk or negedge test_rst_n) begin
+    if (!test_rst_n) begin
+      fe_word  <= '0;
+      fe_first <= 1'b0;
+    end else if (word_done) begin
       fe_word  <= {sample, packed_samples};
       fe_first <= (word_index == '0);
     end

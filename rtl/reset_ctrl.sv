@@ -41,7 +41,7 @@ module reset_ctrl (
   // could then register part of an access and part of the reset.
   synchronizer u_core_reset_sync (
     .clk      (clk),
-    .rst_n    (1'b1),
+    .rst_n    (test_rst_n),
     .async_in (rst_n),
     .sync_out (core_sync_rst_n)
   );
@@ -83,8 +83,9 @@ module reset_ctrl (
     .rst_n_out  (core_rst_n)
   );
 
-  // The registers at the SRAM inputs take the core reset at a rising edge of clk; in test mode
-  // rst_n clears them at once too, as every flop, and otherwise this clear stays high
+  // Clear of test mode alone, high in operation. It serves the flops that no reset may clear at
+  // once in operation: the registers at the SRAM inputs, the core reset synchronizer and the front
+  // end's held word. In test mode rst_n clears them as every flop.
   reset_mux u_test_mux (
     .func_rst_n (1'b1),
     .test_rst_n (rst_n),
