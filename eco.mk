@@ -50,9 +50,10 @@ eco-synth: $(ECO_SRC)/design.json
 ECO_PATCH := $(ECO_PNR_DIR)/eco_patch.tcl
 
 # SAT conflicts for each node of the prover's sweep. The frozen chip's placement rebuilds cones of
-# the projection unit's speed sums, and at 1,000 conflicts 22 of them stayed undecided against the
-# patched netlist; 100,000 proves them in about a minute.
-ECO_CONFLICTS := 100000
+# the projection unit's sums, which the sweep must prove unchanged against the patched netlist: at
+# 1,000 conflicts 22 stayed undecided on one layout, and at 100,000 one (a bit of the projection
+# unit's write data) on another. 1,000,000 proves them all.
+ECO_CONFLICTS := 1000000
 ECO_FROZEN_NETLIST := $(PNR_DIR)/6_final.v
 ECO_FROZEN_DEF := $(PNR_DIR)/6_final.def
 
