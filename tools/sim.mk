@@ -85,3 +85,66 @@ sram-inputs-bad:
 	  +period_ns=$(TB_PERIOD) > $(TB_BAD_DIR)/reset_sweep.log 2>&1
 	grep -q "u_ctx.inputs_held" $(TB_BAD_DIR)/reset_sweep.log
 	@echo "sram-inputs-bad: the assertion failed on the context port with an asynchronous clear, as it must"
+
+# rst_n swept across the clk edge that registers an SRAM access, on a routed netlist with delays
+# extracted from its final database at the slow and the fast corner. A level's make files pass
+# their own layout folder, top and work folder.
+RESET_SWEEP_PNR ?= $(PNR_DIR)
+RESET_SWEEP_DB ?= $(RESET_SWEEP_PNR)/6_final.odb
+RESET_SWEEP_NETLIST ?= $(RESET_SWEEP_PNR)/6_final.v
+RESET_SWEEP_TOP ?= wabash_corr
+RESET_SWEEP_DIR ?= build/reset_sweep
+# From 2 ns after the edge to 22 ns ahead of it: the clk domain samples rst_n through two flops,
+# so the access gives way to the reset about two periods ahead of its edge
+RESET_SWEEP_FROM_PS ?= -2000
+RESET_SWEEP_TO_PS ?= 22000
+# The pass end is a burst of writes in consecutive cycles, so one period puts the reset at every
+# phase between two of them
+RESET_SWEEP_PASS_FROM_PS ?= 0
+RESET_SWEEP_PASS_TO_PS ?= 9450
+RESET_SWEEP_JOBS ?= 8
+RESET_SWEEP_TIMEOUT ?= 600
+
+# One thread a run, with every timing violation made X. The SDF copy that the runs read leaves out
+# the checks of synchronizer first stages and of scan data inputs (scripts/reset_sweep.py).
+# Each SDF holds one corner, whose early and late values differ only by slew: the slow corner
+# takes max and the fast corner min.
+reset_sweep_sim = poppy sim -f $(RESET_SWEEP_DIR)/files.f --top reset_sweep_tb +define+DUT_TOP=$(RESET_SWEEP_TOP) \
+  --threads 1 --build-threads 1 -tchk_xgen -sdf $(2):reset_sweep_tb.dut=$(RESET_SWEEP_DIR)/$(1).sim.sdf
+
+# $(call reset_sweep,SCENARIOS,NAME,FROM_PS,TO_PS): runs in $(RESET_SWEEP_DIR)/NAME, table in NAME.txt
+# beside it
+define reset_sweep
+	@for file in $(RESET_SWEEP_DB) $(RESET_SWEEP_NETLIST); do \
+	  test -f $$file || { echo "reset-sweep: no $$file"; exit 1; }; \
+	done
+	rm -rf $(RESET_SWEEP_DIR)/$(2)
+	@mkdir -p $(RESET_SWEEP_DIR)/$(2)
+	cp $(RESET_SWEEP_NETLIST) $(RESET_SWEEP_DIR)/netlist.v
+	cp tb/reset_sweep_tb.sv $(RESET_SWEEP_DIR)/reset_sweep_tb.sv
+	printf '%s\n' $(TB_MODELS) $(RESET_SWEEP_DIR)/netlist.v $(RESET_SWEEP_DIR)/reset_sweep_tb.sv > $(RESET_SWEEP_DIR)/files.f
+	@for corner in slow fast; do \
+	  rm -f $(RESET_SWEEP_DIR)/$$corner.sdf $(RESET_SWEEP_DIR)/$$corner.sim.sdf; \
+	  SDF_CORNER=$$corner SDF_DB=$(RESET_SWEEP_DB) SDF_FILE=$(RESET_SWEEP_DIR)/$$corner.sdf SDC_FILE=$(FUNC_SDC) \
+	    $(PNR) flow/sdf.tcl > $(RESET_SWEEP_DIR)/sdf_$$corner.log 2>&1; \
+	  grep -q "^SDF: $$corner corner written" $(RESET_SWEEP_DIR)/sdf_$$corner.log && test -s $(RESET_SWEEP_DIR)/$$corner.sdf \
+	    || { tail -20 $(RESET_SWEEP_DIR)/sdf_$$corner.log; echo "reset-sweep: no $$corner SDF"; exit 1; }; \
+	  python3 -B scripts/reset_sweep.py sdf --input $(RESET_SWEEP_DIR)/$$corner.sdf \
+	    --output $(RESET_SWEEP_DIR)/$$corner.sim.sdf --netlist $(RESET_SWEEP_DIR)/netlist.v || exit 1; \
+	done
+	python3 -B scripts/reset_sweep.py run --simulator "slow=$(call reset_sweep_sim,slow,max)" \
+	  --simulator "fast=$(call reset_sweep_sim,fast,min)" --scenarios $(1) \
+	  --from-ps $(3) --to-ps $(4) --step-ps 50 --jobs $(RESET_SWEEP_JOBS) \
+	  --timeout $(RESET_SWEEP_TIMEOUT) --work $(RESET_SWEEP_DIR)/$(2) --report $(RESET_SWEEP_DIR)/$(2).txt
+endef
+
+.PHONY: reset-sweep reset-sweep-pass-end
+
+# A front-end word into u_sb0 and a host write of a context word into u_ctx
+reset-sweep:
+	$(call reset_sweep,fe_word host_context,sweep,$(RESET_SWEEP_FROM_PS),$(RESET_SWEEP_TO_PS))
+
+# Lane context stores with history and accumulator writes at the end of the first pass, after a
+# block of samples. A run takes about a minute, so the sweep takes about 95 minutes with 8 jobs.
+reset-sweep-pass-end:
+	$(call reset_sweep,pass_history pass_accumulator,sweep_pass_end,$(RESET_SWEEP_PASS_FROM_PS),$(RESET_SWEEP_PASS_TO_PS))
