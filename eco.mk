@@ -146,6 +146,11 @@ eco-checks:
 	echo "eco-checks: status $$status"; \
 	exit $$status
 
+# Reset sweep on the ECO database
+.PHONY: eco-reset-sweep
+eco-reset-sweep:
+	$(MAKE) --no-print-directory $(ECO_KEEP) reset-sweep RESET_SWEEP_PNR=$(ECO_PNR_DIR) RESET_SWEEP_DIR=$(ECO_DIR)/reset_sweep
+
 # Hand-off views of the chip as delivered, from the ECO database and sign-off's extraction of it
 eco-views eco-check-views: eco-%:
 	$(MAKE) --no-print-directory $(ECO_KEEP) $* PNR_DIR=$(ECO_PNR_DIR) VIEWS_DIR=$(ECO_VIEWS_DIR) \

@@ -119,9 +119,12 @@ have leaf buffers of their own, which is why the two differ.
 Reset sequence
 --------------
 
-``rst_n`` resets every flop at once, but the registers at the SRAM inputs at the next rising edge
-of ``clk``, and is released through a synchronizer in each clock domain, so ``clk`` and ``fe_clk``
-should be running when it rises. An SRAM access in flight when ``rst_n`` falls completes whole. The board's sequence is:
+``rst_n`` resets the front-end logic at once. The ``clk`` domain samples it through a
+synchronizer, so the core and SPI logic enter reset at the second or third rising edge of ``clk``
+after ``rst_n`` falls, and ``clk`` must run while ``rst_n`` is low. An SRAM access in flight when
+``rst_n`` falls completes whole, and every SRAM word keeps its old value or takes its whole new
+one. ``rst_n`` is released through a synchronizer in each clock domain, so ``clk`` and ``fe_clk``
+should be running when it rises. The board's sequence is:
 
 #. Hold ``rst_n`` low for at least 100 ns.
 #. Keep ``spi_cs_n`` high while ``rst_n`` rises. The SPI logic leaves reset from the ``clk``

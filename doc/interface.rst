@@ -849,10 +849,11 @@ Resets
      - Leaves alone
      - Minimum length
    * - ``rst_n`` low
-     - every flop, asynchronously, but in operation the registers at the SRAM inputs, which clear
-       at the next rising edge of ``clk``
-     - SRAM contents; an SRAM access in flight completes whole
-     - 100 ns; the first transaction may start 200 ns after ``rst_n`` rises
+     - the ``fe_clk`` domain at once; the ``clk`` and SPI domains from the second rising edge of
+       ``clk`` after ``rst_n`` falls (the third when the synchronizer resolves late), and the
+       registers at the SRAM inputs at the edge after that
+     - SRAM contents; an SRAM access in flight completes whole; the front end's held sample word
+     - 100 ns with ``clk`` running; the first transaction may start 200 ns after ``rst_n`` rises
    * - ``RESET.CORE_RESET``
      - the ``clk`` domain: registers, sequencer, lanes, projection, accumulation (with the overflow
        flags of the late change), time base
@@ -867,8 +868,12 @@ Resets
      - everything else
      - one ``spi_sclk`` period
 
-The SPI domain leaves the chip reset from the ``clk`` domain and only while ``spi_cs_n`` is high, so
-its reset ends before the first ``spi_sclk`` edge of the first transaction. A core reset clears
+The ``clk`` domain samples ``rst_n``, so its reset starts just after a rising edge of ``clk`` and an
+edge at the SRAM inputs registers either a whole access or none. ``irq``, ``pps`` and the ``spi_io``
+drivers therefore follow a fall of ``rst_n`` two or three ``clk`` periods later, not at once. The SPI
+domain enters the chip reset with the ``clk`` domain, and leaves it from the ``clk`` domain and only
+while ``spi_cs_n`` is high, so its reset ends before the first ``spi_sclk`` edge of the first
+transaction. A core reset clears
 ``RESET.FE_RESET`` too, so a front end held in reset starts capturing again. A write that sets both
 bits performs the core reset alone, and the front end keeps capturing. During a core reset the SPI port
 answers reads with status 0x5A and drops writes, the front-end words are not taken, and the

@@ -148,29 +148,35 @@ destination period, without clock latency, and no hold check.
 Resets
 ~~~~~~
 
-``rst_n`` is asserted asynchronously and released through a synchronizer in each domain. The SPI
-domain is the exception: ``spi_sclk`` runs only during a transaction, so its reset is released from
-the ``clk`` domain while ``spi_cs_n`` is high, and the first command after ``rst_n`` is received
-whole. The host adds a core soft reset (64 cycles, the ``clk`` domain alone) and a front-end reset
-level. No partial reset touches crossing state: toggles, held words and their synchronizers are
-cleared by ``rst_n`` alone. In test mode every synchronizer is bypassed. The reset table with the
+``rst_n`` needs no timing relation at its pin. The ``clk`` domain samples it through a two-flop
+synchronizer both ways, so the core reset starts and ends just after a rising edge of ``clk``. The
+``fe_clk`` domain asserts its reset as soon as ``rst_n`` falls and releases it through its own
+synchronizer. The SPI domain takes its reset from the ``clk`` domain, because ``spi_sclk`` runs only
+during a transaction: it enters reset with the core and is released while ``spi_cs_n`` is high, so
+the first command after ``rst_n`` is received whole. The host adds a core soft reset (64 cycles, the
+``clk`` domain alone) and a front-end reset level. No partial reset touches crossing state: toggles
+and their synchronizers are cleared by ``rst_n`` alone, and the front end's held sample word and
+first-word flag are cleared only in test mode. In test mode every synchronizer is bypassed and
+``rst_n`` clears every flop directly. The reset table with the
 minimum lengths is in interface.rst.
 
 The registers that drive the SRAM inputs (enable, write, address, data and mask of all six macros,
 and the late change's clamp flags in front of ``u_acc``) take the reset in operation only at a
 rising edge of ``clk``, as the macros sample them, at all three levels; the grade's gated banks
-there open their clocks while the reset is low. An asynchronous clear of them would change a macro's
-inputs inside its setup and hold window whenever ``rst_n`` fell just before an edge, and the access
-in flight could then be skipped, cut short or written to another word. In test mode ``rst_n`` clears
-them at once, as every flop, through a kit multiplexer that holds that clear high in operation, so
-that a scan load starts from known values; the tester keeps ``rst_n`` high while an access is in
-flight. An assertion in each ``sram_*`` wrapper fails any run in which an input changes at another
-time while an access is at the pins or begins. The logic in front of these registers still takes
-``rst_n`` at once, so a reset that falls within the spread of its own arrival at a bank's registers
-before an edge can let that edge register part of the reset's idle state and part of the access that
-was coming; the chance is that spread's share of the 9.433 ns period at each ``rst_n`` during
-traffic, and only a reset asserted in step with ``clk`` across the whole domain would remove it,
-which the architecture's asynchronous reset rules out.
+there open their clocks while the reset is low. The registers in front of them clear just after the
+edge at which the core reset starts, so the next edge sees the reset at the SRAM input registers and
+the access registered before it goes to the macro whole. Two things would break this. A clear of
+these registers at an arbitrary time would change a macro's inputs inside its setup and hold
+window. A register in front of them that ``rst_n`` cleared at once would reach their inputs at
+other times than the core reset, and one edge could then register part of an access and part of
+the reset, such as a front-end word with some bits cleared. The held sample word is the only such
+register outside the ``clk`` domain, which is why it keeps its value in operation. In test mode ``rst_n`` clears
+the SRAM input registers at once, as every flop, through a kit multiplexer that holds that clear
+high in operation, so that a scan load starts from known values; the tester keeps ``rst_n`` high
+while an access is in flight. An assertion in each ``sram_*`` wrapper fails any run in which an
+input changes at another time while an access is at the pins or begins, and ``make reset-sweep``
+simulates the routed netlist with its extracted delays, moving the fall of ``rst_n`` across the
+edges that register SRAM writes (Verification, Reset sweep on the routed netlist).
 
 Block schedule
 --------------

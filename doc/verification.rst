@@ -187,6 +187,44 @@ edge at which the reset ended. The stamp holds the count of the cycle before the
 the one at which the first synchronizer stage takes the mark. The run requires 64 cycles between
 the two edges.
 
+Reset sweep on the routed netlist
+---------------------------------
+
+A zero-delay run gives every register the reset at the same instant, so it cannot show an edge
+that registers part of an access and part of a reset. ``make reset-sweep`` simulates the routed
+netlist of the frozen chip with its delays, which ``flow/sdf.tcl`` extracts from the final database
+and writes as one SDF a corner. The bench ``tb/reset_sweep_tb.sv`` drives ``clk`` at 9.433 ns and
+``fe_clk`` at 61.09 ns from time 0, with front-end samples 10 ns after each ``fe_clk`` edge. It
+presets every word of the six SRAM models, holds ``rst_n`` low for 300 ns, and lets the chip run.
+A reference run finds the ``clk`` edge that registers the access under test. Each further run
+lowers ``rst_n`` again ``d`` before that edge at the ``clk`` pad, and keeps it low to the end. The
+runs cover ``d`` from -2 ns to 22 ns in 50 ps steps, at the slow and at the fast corner. A point
+passes when every word of every SRAM holds its preset value or the value of the reference run,
+with no unknown bit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Access
+     - Runs
+     - What the sweep crosses
+   * - Word 2 of a block into ``u_sb0`` (``fe_word``)
+     - ``make reset-sweep``
+     - the edge that takes the front-end word into the sample buffer's inputs
+   * - A host write of a context word into ``u_ctx`` (``host_context``)
+     - ``make reset-sweep``
+     - the edge that takes the host's word into the context port's inputs
+   * - The first pass's end: history, accumulator and lane context stores (``pass_history``,
+       ``pass_accumulator``)
+     - ``make reset-sweep-pass-end``
+     - one period, 0 to 9.45 ns, across a burst of writes in consecutive cycles
+
+Timing checks make a violating flop unknown, except at the first stages of the synchronizers, which
+sample asynchronous inputs by design, and at the scan data inputs, which the kit's model checks even
+while ``scan_en`` holds them off (``tools/README.rst``). A run of the first two accesses takes 1 to
+5 s. A pass-end run takes about a minute, because the front end must first fill a block, so that
+sweep stays at one period and takes about 95 minutes with 8 jobs. It is not part of ``make signoff``.
+
 Coverage and mutants
 --------------------
 
