@@ -70,17 +70,20 @@ tb-poppy:
 tb-signoff:
 	signoff run signoff/wabash_corr.toml --only design,bench --out $(TB_DIR)/so
 
-# The SRAM wrappers' assertion must fail on a copy whose context-port memory inputs take the core
-# reset asynchronously, in place of the test-mode clear: the reset_sweep run then changes them away
-# from a rising edge of clk.
+# The SRAM wrappers' assertion must fail on a copy whose core reset is asserted as soon as rst_n
+# falls again, and whose context-port memory inputs take it as a clear in place of the test-mode
+# clear: the reset_sweep run then changes them away from a rising edge of clk.
 TB_BAD_DIR := $(TB_DIR)/bad
 .PHONY: sram-inputs-bad
 sram-inputs-bad:
 	rm -rf $(TB_BAD_DIR) && mkdir -p $(TB_BAD_DIR)
 	sed '/^  \/\/ Memory inputs/,/^  end$$/ s/test_rst_n/rst_n/g' rtl/context_port.sv > $(TB_BAD_DIR)/context_port.sv
 	! cmp -s rtl/context_port.sv $(TB_BAD_DIR)/context_port.sv
-	printf '%s\n' -DFUNCTIONAL $(TB_MODELS) $(patsubst rtl/context_port.sv,$(TB_BAD_DIR)/context_port.sv,$(TB_RTL)) \
-	  $(TB_BENCH) > $(TB_BAD_DIR)/files.f
+	sed '/u_core_reset_sync (/,/);/ { s/(test_rst_n)/(rst_n)/; s/\.async_in (rst_n)/.async_in (1'"'"'b1)/; }' \
+	  rtl/reset_ctrl.sv > $(TB_BAD_DIR)/reset_ctrl.sv
+	[ "$$(diff rtl/reset_ctrl.sv $(TB_BAD_DIR)/reset_ctrl.sv | grep -c '^>')" = 2 ]
+	printf '%s\n' -DFUNCTIONAL $(TB_MODELS) $(patsubst rtl/context_port.sv,$(TB_BAD_DIR)/context_port.sv,\
+	  $(patsubst rtl/reset_ctrl.sv,$(TB_BAD_DIR)/reset_ctrl.sv,$(TB_RTL))) $(TB_BENCH) > $(TB_BAD_DIR)/files.f
 	! poppy sim -f $(TB_BAD_DIR)/files.f --top $(TB_TOP) --threads $(TB_THREADS) +test=reset_sweep \
 	  +period_ns=$(TB_PERIOD) > $(TB_BAD_DIR)/reset_sweep.log 2>&1
 	grep -q "u_ctx.inputs_held" $(TB_BAD_DIR)/reset_sweep.log
