@@ -823,6 +823,53 @@ detailed_route -output_drc $results/reports/route_drc.rpt \
   -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
 puts "ECO: detailed route done after [expr {[clock seconds] - $stage_start}] s"
 
+# SRAM inputs on extracted wires
+# The router can move a frozen net that ends on an SRAM around the new cells: once an address net
+# of u_acc grew from about 220 um to 930 um. Sign-off prices the slow corner's wires 12% above this
+# extraction, so an SRAM input whose slew is over 0.5 ns here (the macros' limit is 0.595 ns) gets
+# a buffer beside its pin, and its net is routed again.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules -for_timing
+set slow_sram_pins {}
+foreach sram [get_cells -hierarchical -filter "ref_name=~RM_IHPSG13_*"] {
+  foreach pin [get_pins -of_objects $sram -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    if {$slew > 0.5} {
+      lappend slow_sram_pins $pin
+      puts [format "ECO: %s has a slew of %.3f ns, a buffer beside it" [get_full_name $pin] $slew]
+    }
+  }
+}
+if {[llength $slow_sram_pins] > 0} {
+  global_route -start_incremental
+  foreach pin $slow_sram_pins {
+    set feed [$block findNet [get_full_name [get_nets -of_objects $pin]]]
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $pin -buffer_name eco_sram_input -net_name eco_sram_input
+    set wire [$feed getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+
+  # Only the new buffers move
+  set held {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![string match eco_sram_input* [$inst getName]]} {
+      $inst setPlacementStatus LOCKED
+      lappend held $inst
+    }
+  }
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement
+  global_route -end_incremental
+  connect_supplies
+  detailed_route -output_drc $results/reports/route_drc_sram_inputs.rpt \
+    -bottom_routing_layer Metal1 -top_routing_layer TopMetal1 -verbose 1
+  puts "ECO: [llength $slow_sram_pins] SRAM inputs buffered and routed again after [expr {[clock seconds] - $stage_start}] s"
+}
+
 # Antennas
 # Rerouted long nets can break the rule again: repair and route once more where they do.
 check_antennas
