@@ -18,8 +18,9 @@ contents that a reset must keep, or the length of a pulse.
 One check sits in the RTL: an assertion in each SRAM wrapper fails the run when an input of the
 macro changes at any time but a rising edge of ``clk`` while an access is at the pins or begins,
 so that every run, at every level and in both simulators, also judges that an access reaches its
-macro whole. ``make sram-inputs-bad`` (in CI) runs ``reset_sweep`` on a copy whose context port
-clears its memory inputs asynchronously, and passes only when the assertion fails there (four times
+macro whole. ``make sram-inputs-bad`` (in CI) runs ``reset_sweep`` on a copy whose core reset is
+asserted as soon as ``rst_n`` falls, as before the reset synchronizer sampled it, and whose context
+port clears its memory inputs with it, and passes only when the assertion fails there (four times
 on ``u_ctx``). A zero-delay run shows when an input changes, not the word that a macro would then
 write.
 

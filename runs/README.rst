@@ -252,3 +252,16 @@ is the gated grade's GDS picture (``make runs/grade48_power_layout.png``).
      - 0 after detailed routing
      - 0 router markers, 0 DRC markers (grade after the fill's mend)
      - 1,084,378 / 1,090,681 / 1,228,142
+   * - `sync-reset <2026-12-26-sync-reset.rst>`_
+     - ``4ae24a2`` (RTL), ``3caf00e`` (flow), ``7e8d866`` (ECO's second database)
+     - the core reset asserted in step with ``clk`` at all three levels and the reset sweep on the
+       routed netlist (69 of 1,924 points failing on the old frozen chip, none on the new layouts):
+       new layouts, GDS, whole sign-off of each with the scripts; frozen chip and grade
+       ``SIGNOFF OPEN`` on the ``spi_io`` rows alone (28 passed), ECO's first database
+       ``SIGNOFF FAIL`` on one SRAM input's slew, mended by a buffer in the ECO script
+     - +0.553 / +0.557 / +0.372 (``shift``)
+     - 0
+     - +0.108 / +0.065 / +0.041
+     - 0 after detailed routing
+     - 0 router markers, 0 DRC markers
+     - 1,091,548 / 1,098,271 / 1,238,199
