@@ -103,7 +103,8 @@ In the working checkout, with ``build/`` a link to a folder under ``/var/cache``
 UTC), then ``make signoff SIGNOFF_FLAGS="--record -j 10"`` from 14:44 to 17:17. The reset
 sweeps of the three levels ran beside the sign-off with 4 to 8 jobs, as did the CI run of
 ``3b0a22c``. The ECO was built again at ``7e8d866`` (16:28 to 16:40) once its first sign-off and
-scripts had ended, and judged again after the grade; that sign-off is not recorded here yet.
+scripts had ended, and judged again after the grade with ``signoff run signoff/wabash_corr_eco.toml --record -j 12``
+(17:18 to 17:50) and ``make eco-checks``.
 
 Layout
 ------
@@ -145,6 +146,9 @@ Sign-off
    SIGNOFF FAIL wabash_corr_eco (not signed off): 29 passed; failed: electrical; not applicable: rebuilt, levels, faults, record
      fail slew/func/slow_1p08V_125C: 1 pins over; worst u_core.u_acc.u_ram/A_ADDR[6] 0.6468 ns (at most 0.5952)
    SIGNOFF OPEN wabash_corr48 (not signed off): 28 passed; open: electrical; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF OPEN wabash_corr_eco (not signed off): 29 passed; open: electrical; not applicable: rebuilt, levels, faults, record
+
+The last line is the ECO's second database, with the SRAM input buffer.
 
 The project's scripts after each sign-off:
 
@@ -153,6 +157,9 @@ The project's scripts after each sign-off:
 - ECO, first database: ``eco-removed`` (275 cells) and ``eco-checks`` (scan shift, four-state run,
   clock report, utilization, strap current, ECO places, equivalence of the routed ECO netlist with
   the patched RTL, views) passed;
+- ECO, second database: ``eco-removed`` (275 cells) and ``eco-checks``, now with the reset sweep,
+  passed, the sweep with all 1,924 points whole up to 18.75 ns (slow) and 18.80 ns (fast) and none
+  beyond (518 s with 8 jobs);
 - grade: every script of ``derivative-checks`` passed (scan shift, four-state run, clock report with
   every SRAM ahead of its read registers, port nets and drive, views, utilization, strap current,
   floorplan check, equivalence of the routed netlist with the RTL, power breakdown at 15.778 mW
@@ -168,7 +175,7 @@ sweep ran on the frozen chip alone.
 
    * - Figure
      - Frozen chip
-     - ECO, first database
+     - ECO, second database (first where it differs)
      - Grade
    * - Setup, slow (``func``, ``shift``)
      - +0.553, +0.562 ns
@@ -204,7 +211,7 @@ sweep ran on the frozen chip alone.
      - 55.5% (51.1% at the start)
    * - Cell area
      - 1,091,548 um2
-     - 1,098,271 um2
+     - 1,098,285 um2 (1,098,271 um2)
      - 1,238,199 um2
    * - Coverage (lines, branches); mutants (all, control)
      - 99.7%, 99.3%; 86.7%, 80%
@@ -212,14 +219,15 @@ sweep ran on the frozen chip alone.
      - 99.7%, 99.4%; 90%, 90%
    * - Bench runs' simulation time
      - 16.6 s
-     - 18.8 s
+     - 16.1 s (18.8 s)
      - 43.6 s (noted over 40 s)
    * - DRC markers, LVS
      - 0, clean
      - 0, clean
      - 0, clean
 
-``--record`` rewrote ``runs/signoff.csv`` with these runs' figures.
+Every other figure of the ECO's two databases agreed to the digits shown. ``--record`` rewrote
+``runs/signoff.csv`` with these runs' figures, the ECO's from its second database.
 
 The frozen chip's insertion delay rose by 0.2 ns against run sram-reset and its skew came within
 23 ps of the 0.6 ns limit; the cause was not traced in this run.

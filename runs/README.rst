@@ -258,7 +258,8 @@ is the gated grade's GDS picture (``make runs/grade48_power_layout.png``).
        routed netlist (69 of 1,924 points failing on the old frozen chip, none on the new layouts):
        new layouts, GDS, whole sign-off of each with the scripts; frozen chip and grade
        ``SIGNOFF OPEN`` on the ``spi_io`` rows alone (28 passed), ECO's first database
-       ``SIGNOFF FAIL`` on one SRAM input's slew, mended by a buffer in the ECO script
+       ``SIGNOFF FAIL`` on one SRAM input's slew, mended by a buffer in the ECO script, and its second
+       database ``SIGNOFF OPEN`` on the ``spi_io`` rows alone (29 passed)
      - +0.553 / +0.557 / +0.372 (``shift``)
      - 0
      - +0.108 / +0.065 / +0.041

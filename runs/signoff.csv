@@ -34,7 +34,7 @@ wabash_corr48,wire_length_um,4.11776e+06
 wabash_corr_eco,bench_pass_cycles,16368
 wabash_corr_eco,bench_reload_cycles,115
 wabash_corr_eco,bench_reload_cycles_block,19
-wabash_corr_eco,cell_area_um2,1.09827e+06
+wabash_corr_eco,cell_area_um2,1.09829e+06
 wabash_corr_eco,core_area_um2,4.05495e+06
 wabash_corr_eco,die_area_um2,7.51308e+06
 wabash_corr_eco,excepted_endpoints,22810
@@ -46,4 +46,4 @@ wabash_corr_eco,power_mw,37.3649
 wabash_corr_eco,setup_slack_ns,0.556508
 wabash_corr_eco,synth_cells,52839
 wabash_corr_eco,timed_endpoints,57337
-wabash_corr_eco,wire_length_um,3.86851e+06
+wabash_corr_eco,wire_length_um,3.86856e+06
