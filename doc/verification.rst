@@ -201,7 +201,8 @@ A reference run finds the ``clk`` edge that registers the access under test. Eac
 lowers ``rst_n`` again ``d`` before that edge at the ``clk`` pad, and keeps it low to the end. The
 runs cover ``d`` from -2 ns to 22 ns in 50 ps steps, at the slow and at the fast corner. A point
 passes when every word of every SRAM holds its preset value or the value of the reference run,
-with no unknown bit.
+with no unknown bit. ``make eco-reset-sweep`` and ``make derivative-check-reset-sweep`` run the
+same sweep on the ECO and the grade, and ``make signoff`` runs it at all three levels.
 
 .. list-table::
    :header-rows: 1

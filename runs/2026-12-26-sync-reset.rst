@@ -167,8 +167,9 @@ The project's scripts after each sign-off:
 
 The reset sweep (``make reset-sweep`` with each level's folder) ran beside the sign-off on the same
 three databases and passed every point: frozen chip and ECO whole up to 18.75 ns (slow) and
-18.80 ns (fast), none beyond; grade whole up to 18.40 ns (slow) and 18.65 ns (fast). The pass-end
-sweep ran on the frozen chip alone.
+18.80 ns (fast), none beyond; grade whole up to 18.40 ns (slow) and 18.65 ns (fast). After the
+run, ``make derivative-check-reset-sweep`` (commit ``74dbf0b``) gave the grade's same ranges in
+539 s. The pass-end sweep ran on the frozen chip alone.
 
 .. list-table::
    :header-rows: 1
