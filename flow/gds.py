@@ -59,7 +59,7 @@ def merge():
 
 
 def fill():
-    """Activ and GatPoly tiles outside every cell, and Metal2 to Metal5 bars wherever the
+    """Activ and GatPoly tiles outside every cell, and Metal1 to Metal5 bars wherever the
     wires leave room, inside the seal ring.
 
     The kit's fill, run after this step, tops up every metal, but its 1 um squares need about
@@ -123,11 +123,12 @@ def fill():
     top.fill_region(inner - cells.sized(int(1.5 * um)), front.cell_index(), box(0, 0, 7, 5), db.Point(0, 0))
     tiles = {front.name: front}
 
-    # Metal2 to Metal5: 0.6 um bars along each layer's routing direction, 0.5 um apart and at
-    # least 0.45 um from the layer's wires and cell shapes (MFil.c asks 0.42 um), so that they
-    # fit between wires three free tracks apart. Macros and pads, dense already, are left out.
-    # Metal1 gets bars only 1 um clear of every cell: a window holding SRAM edges and the core's
-    # margin came out 0.04 % short of its 25 % with the kit's squares alone.
+    # Metal1 to Metal5: bars 1.0 um wide (the kit's smallest filler width, MnFil.a1) and 3.0 um
+    # long (at most 5 um, MnFil.a2) along each layer's routing direction, 0.5 um apart (MnFil.b
+    # asks 0.42 um) and at least 0.45 um from the layer's wires and cell shapes (MnFil.c asks
+    # 0.42 um). Macros and pads, dense already, are left out. Metal1 gets bars only 1 um clear
+    # of every cell: a window holding SRAM edges and the core's margin came out 0.04 % short of
+    # its 25 % with the kit's squares alone.
     for layer, upright in ((8, False), (10, True), (30, False), (50, True), (67, False)):
         metal = db.Region()
         for datatype in (0, 2):
@@ -144,7 +145,7 @@ def fill():
         room = inner - blocks.sized(int(1 * um)) - metal.sized(int(0.2 * um))
         if layer == 8:
             room -= logic.sized(int(1 * um))
-        width, long, short = 0.6, 2.6, 1.0
+        width, long, short = 1.0, 3.0, 1.0
         size = (width, long) if upright else (long, width)
         bar = pattern(f"wabash_fill_metal_{layer}", [((layer, 22), (0.25, 0.25, 0.25 + size[0], 0.25 + size[1]))])
         top.fill_region(room, bar.cell_index(), box(0, 0, size[0] + 0.5, size[1] + 0.5), None)

@@ -113,9 +113,12 @@ foreach inst [$block getInsts] {
     error "Power grid: the VDD ring is not the outer one on the $side side"
   }
 
+  # Two 27 um straps 6 um apart: a TopMetal2 wire wider than 30 um would need slits.
   if {$master eq "sg13g2_IOPadVdd"} {
-    add_strap VDD TopMetal2 [expr {$centre - 30}] [expr {$outer + $inward * 141.5}] \
-      [expr {$centre + 30}] $vdd_inner
+    foreach {left right} {-30 -3 3 30} {
+      add_strap VDD TopMetal2 [expr {$centre + $left}] [expr {$outer + $inward * 141.5}] \
+        [expr {$centre + $right}] $vdd_inner
+    }
     continue
   }
 
