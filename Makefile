@@ -116,6 +116,29 @@ gds-density: $(GDS_DIR)/$(GDS_NAME).gds
 	  --density_only --density_thr=$(THREADS) --run_dir=$(GDS_DIR)/density > $(GDS_DIR)/density.log 2>&1
 	tail -5 $(GDS_DIR)/density.log
 
+# The kit's extra rules, which sign-off leaves out on this die, with the main deck's grid, angle,
+# pin and forbidden-layer tables, on 150 um tiles cut from the GDS (scripts/drc_tiles.py): the
+# tiles where each supply pad meets the core ring, the die's and the core ring's corners, and nine
+# points of the core. DRC_EXTRA_TILES=all runs every tile of the chip (about 330; hours).
+DRC_EXTRA_DIR = $(GDS_DIR)/drc_extra
+DRC_EXTRA_TILES ?= sample
+DRC_EXTRA_JOBS ?= 6
+DRC_TILES = python3 scripts/drc_tiles.py --gds $(GDS_DIR)/$(GDS_NAME).gds --top $(GDS_NAME) --tile 150 --margin 20 \
+  --jobs $(DRC_EXTRA_JOBS) --extra-only
+.PHONY: drc-extra drc-extra-bad
+drc-extra:
+	@status=0; $(DRC_TILES) --out $(DRC_EXTRA_DIR) $(if $(filter sample,$(DRC_EXTRA_TILES)),--sample) \
+	  > $(DRC_EXTRA_DIR).log 2>&1 || status=1; \
+	grep -v " s, [0-9]* markers, " $(DRC_EXTRA_DIR).log; exit $$status
+
+# The same check on a copy with a Metal1 filler bar 0.6 um wide and a TopMetal2 square 40 um wide
+# drawn beside the die's middle, on that tile alone: it must fail on both
+drc-extra-bad:
+	! $(DRC_TILES) --out $(DRC_EXTRA_DIR)_bad --add-faults --only 1400,1400,1401,1401 > $(DRC_EXTRA_DIR)_bad.log 2>&1
+	grep -q "^DRC tiles: M1Fil.a1: " $(DRC_EXTRA_DIR)_bad.log
+	grep -q "^DRC tiles: Slt.c.TM2: " $(DRC_EXTRA_DIR)_bad.log
+	@echo "drc-extra-bad: the check failed on the narrow filler bar and the wide TopMetal2 square, as it must"
+
 # Utilization of the final layout: cells and macros over the core area
 PLATFORM_LEF := $(FLOW_HOME)/platforms/ihp-sg13g2/lef
 UTILIZATION_DEF ?= $(PNR_DIR)/6_final.def

@@ -109,6 +109,7 @@ signoff: gds eco-gds derivative-gds
 	$(MAKE) utilization || status=1; \
 	$(MAKE) strap-current || status=1; \
 	$(MAKE) reset-sweep || status=1; \
+	$(MAKE) drc-extra || status=1; \
 	echo "signoff: frozen chip done, status $$status"; \
 	$(MAKE) $(ECO_KEEP) eco-removed || status=1; \
 	signoff run $(ECO_CONFIG) $(SIGNOFF_FLAGS) || status=1; \

@@ -156,6 +156,7 @@ derivative-checks: $(DERIVATIVE_STAMP)
 	$(DERIVATIVE_CHECK) strap-current || status=1; \
 	$(DERIVATIVE_CHECK) check-floorplan || status=1; \
 	$(DERIVATIVE_CHECK) reset-sweep || status=1; \
+	$(DERIVATIVE_CHECK) drc-extra || status=1; \
 	$(MAKE) --no-print-directory derivative-equivalence-final || status=1; \
 	$(MAKE) --no-print-directory power-breakdown POWER_SPEF=$(DERIVATIVE_SIGNOFF_OUT)/parasitics/typ_1p20V_25C.spef \
 	  || status=1; \

@@ -144,6 +144,7 @@ eco-checks:
 	$(MAKE) --no-print-directory eco-equivalence || status=1; \
 	$(MAKE) --no-print-directory eco-check-views || status=1; \
 	$(MAKE) --no-print-directory eco-reset-sweep || status=1; \
+	$(MAKE) --no-print-directory drc-extra GDS_DIR=$(ECO_GDS_DIR) || status=1; \
 	echo "eco-checks: status $$status"; \
 	exit $$status
 

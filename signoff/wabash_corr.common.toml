@@ -125,6 +125,6 @@ from = ["u_core.u_reset_ctrl.spi_release"]
 reason = "releases the SPI domain's reset only while spi_cs_n is high, when spi_sclk does not run, so no spi_sclk edge meets the release"
 
 # The kit deck's extra rules are left out, as a release leaves them out above 10,000 cells; on
-# this die they would take over an hour
+# this die they would take over an hour. make drc-extra runs them on tiles cut from the GDS.
 [decks]
 extra_rules = false
