@@ -315,7 +315,10 @@ out to the four quadrants and the lane band. It must reach every flop and SRAM c
 insertion delay adds directly to the time-mark and 1PPS error. Each lane has one clock gate.
 
 The grid runs on TopMetal1 (vertical) and TopMetal2 (horizontal) from a core ring fed by the six
-core supply pairs, with Metal1 rails in the rows. Over each SRAM, Metal5 straps cross its Metal4
+core supply pairs, with Metal1 rails in the rows. The east and west supply pads meet the ring at
+the pad ring's supply bus; each north and south VDD pad joins it by two TopMetal2 straps of 27 um,
+since a TopMetal2 wire over 30 um wide would need slits, and each VSS pad there by TopMetal1 straps
+of at most 30 um. Over each SRAM, Metal5 straps cross its Metal4
 supply pins and join TopMetal1. The static drop limit is 3% of the supply on each rail, and the
 straps must carry their current within the technology's DC current-density limits.
 

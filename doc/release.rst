@@ -91,6 +91,12 @@ the grade:
   against sign-off's advised 40 s, twice release 1.1's, because every clock gate costs the
   simulator a fixed time in each cycle (``bench-time``, doc/verification.rst, Bench time). Sign-off notes it and fails nothing; the
   power and area goals are met.
+- Found after the release, at all three levels: the GDS breaks two of the kit's extra rules, which
+  sign-off leaves out on a die of this size. Each north and south VDD pad's TopMetal2 strap to the
+  core ring is 60 um wide, over the 30 um allowed without slits (``Slt.c.TM2``), and the fill's own
+  Metal1 to Metal5 bars are 0.6 um wide, under the filler's 1.0 um (``M1Fil.a1`` to ``M5Fil.a1``).
+  The flow after the release draws two 27 um straps and 1.0 um bars, and ``make drc-extra`` checks
+  these rules on tiles of the GDS; no release carries the change yet.
 
 Release 1.1
 ===========

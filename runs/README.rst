@@ -266,3 +266,16 @@ is the gated grade's GDS picture (``make runs/grade48_power_layout.png``).
      - 0 after detailed routing
      - 0 router markers, 0 DRC markers
      - 1,091,548 / 1,098,271 / 1,238,199
+   * - `extra-rules <2026-12-27-extra-rules.rst>`_
+     - ``726bbe0`` (flow), ``d5a8714`` (checks)
+     - the kit's extra DRC rules on tiles of the GDS (``make drc-extra``): the old frozen GDS failed on
+       ``M1Fil.a1`` to ``M5Fil.a1`` (0.6 um fill bars) and ``Slt.c.TM2`` (60 um VDD pad straps);
+       two 27 um straps and 1.0 um bars at all three levels, new GDS, whole sign-off of each with the
+       scripts: all three ``SIGNOFF OPEN`` on the ``spi_io`` rows alone (28, 29 and 28 passed), every
+       script passing, no extra-rule marker on the sampled tiles
+     - +0.553 / +0.557 / +0.372 (``shift``)
+     - 0
+     - +0.108 / +0.065 / +0.041
+     - 0 after detailed routing
+     - 0 router markers, 0 DRC markers (main deck), 0 extra-rule markers on 33 tiles a level
+     - 1,091,548 / 1,098,285 / 1,238,199
