@@ -202,7 +202,7 @@ frozen GDS, with 4 workers of 4 threads at low priority, begun at 06:21. By 11:0
 the main deck had ended: their only markers are 701 ``Pad.fR`` where a bond pad meets its I/O cell
 and 6,156 ``metal1_pin_Offgrid`` inside the SRAMs (1,024 in the memory's own cell, 5,120 at
 places inside their outlines) and in the pads' clamp cells (12), all in the kit's cells. The extra
-rules had not ended after four and a half hours, and the run stopped with the session. Besides,
+rules had not ended after almost five hours, when the run was stopped at the end of the session. Besides,
 the first trial of the tile script (three tiles of 460 um, unflattened, both decks) left one run
 of the extra rules with 15 threads going for four hours until it was stopped; the runs above
 shared the machine with it.
